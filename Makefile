@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-steps help model model-broken bench bench-tile bench-top function-tile function-top \
+.PHONY: coverage coverage-selftest ci-steps help model model-broken bench bench-tile bench-top function-tile function-top \
 	early-tile early-top ci signoff signoff-tile signoff-top
 
 help:
@@ -30,6 +30,13 @@ bench-top:
 
 bench: bench-tile bench-top
 
+# line and branch coverage of the rtl by every bench run
+coverage:
+	$(MAKE) -f tb/Makefile.coverage coverage BUILD=build/coverage JOBS=4
+
+coverage-selftest:
+	$(MAKE) -f tb/Makefile.coverage coverage-selftest BUILD=build/coverage_selftest
+
 # sign-off checks that need only the sources
 function-tile:
 	signoff run signoff/clb_tile.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function_tile
@@ -47,7 +54,7 @@ early-top:
 	signoff run signoff/clb_fabric.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 8 --out $(SIGNOFF_OUT)/early_top
 
 # the steps of .ci/run, in order
-CI_STEPS := function-tile function-top tile-synth tile-floorplan tile-place tile-check check-scan-tile \
+CI_STEPS := function-tile function-top coverage-selftest coverage tile-synth tile-floorplan tile-place tile-check check-scan-tile \
 	early-tile tile-views top-synth check-fourstate early-top
 
 ci-steps:
@@ -64,3 +71,28 @@ signoff-tile:
 
 signoff-top: signoff-tile
 	signoff run signoff/clb_fabric.toml -j 8 --out $(SIGNOFF_OUT)/clb_fabric
+
+# hand-off views of both levels, from the final databases
+HANDOFF := build/handoff
+TILE_FINAL := build/tile/results/asap7/clb_tile/base
+TOP_FINAL := build/top/results/asap7/clb_fabric/base
+
+.PHONY: views
+views:
+	mkdir -p $(HANDOFF)/clb_tile $(HANDOFF)/clb_fabric
+	cp $(TILE_FINAL)/6_final.gds $(HANDOFF)/clb_tile/clb_tile.gds
+	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/clb_tile/clb_tile.v
+	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/clb_tile/clb_tile.spef
+	cp build/views/clb_tile.lef build/views/clb_tile_slow.lib build/views/clb_tile_typical.lib \
+	  build/views/clb_tile_fast.lib $(HANDOFF)/clb_tile/
+	cp constraints/clb_tile_func.sdc constraints/clb_tile_shift.sdc $(HANDOFF)/clb_tile/
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/clb_fabric/clb_fabric.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/clb_fabric/clb_fabric.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/clb_fabric/clb_fabric.spef
+	cp constraints/clb_fabric_func.sdc constraints/clb_fabric_shift.sdc $(HANDOFF)/clb_fabric/
+	cp signoff/clb_fabric_sources.toml $(HANDOFF)/clb_fabric/
+	GRID_DB=$(TOP_FINAL)/6_final.odb openroad -no_splash -exit scripts/grid_report.tcl \
+	  > $(HANDOFF)/clb_fabric/grid.txt
+	GRID_DB=$(TILE_FINAL)/6_final.odb openroad -no_splash -exit scripts/grid_report.tcl \
+	  > $(HANDOFF)/clb_tile/grid.txt
+	ls -l $(HANDOFF)/clb_tile $(HANDOFF)/clb_fabric

@@ -10,8 +10,13 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# scan shift is off in functional operation, so the scan muxes pass D
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets CLB_SCAN_FREE and leaves scan_en free, so that the chains' shift paths get
+# hold repair in the same run; sign-off reads this file without it.
+set scan_free [expr {[info exists ::env(CLB_SCAN_FREE)] && $::env(CLB_SCAN_FREE)}]
+if {!$scan_free} {
+  # scan shift is off in functional operation, so the scan muxes pass D
+  set_case_analysis 0 [get_ports scan_en]
+}
 # test_mode must be low in functional operation, which lets byp_en follow the frames
 set_case_analysis 0 [get_ports test_mode]
 
@@ -58,6 +63,13 @@ set_input_delay {*}$apb -max 2000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
+
+# test controls
+# Left free in the flow, scan_en is static and arrives with the clock.
+if {$scan_free} {
+  set_input_delay {*}$fabric -max 0 [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0 [get_ports scan_en]
+}
 
 # resets
 # fab_rst_n and presetn are asserted asynchronously and only reach the clear pins of the

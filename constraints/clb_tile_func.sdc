@@ -16,8 +16,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # functional mode
-# scan_en held low selects every D pin and leaves the clock gates to their enables
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets CLB_SCAN_FREE and leaves scan_en free, so that the chains' shift paths get
+# hold repair in the same run; sign-off reads this file without it.
+set scan_free [expr {[info exists ::env(CLB_SCAN_FREE)] && $::env(CLB_SCAN_FREE)}]
+if {!$scan_free} {
+  # scan_en held low selects every D pin and leaves the clock gates to their enables
+  set_case_analysis 0 [get_ports scan_en]
+}
 # test_mode is low in functional operation, so the bypass enable alone selects the outputs
 set_case_analysis 0 [get_ports test_mode]
 
@@ -57,6 +62,11 @@ set_output_delay {*}$outside -max [expr {0.20 * $clk_period}] [get_ports {carry_
 set_output_delay {*}$outside -min 0 [get_ports {carry_out[*]}]
 
 # scan ports
+# Left free in the flow, scan_en is a static test control and arrives with the clock.
+if {$scan_free} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 # a chain end feeds the next chain's start across the south edge, so scan_out leaves by 30%
 # and scan_in arrives by 40%
 set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] [get_ports {scan_in[*]}]

@@ -12,13 +12,15 @@ TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_ROOT)/flow/clb_tile/config.mk \
   WORK_HOME=$(TILE_WORK) \
   NUM_CORES=8 \
-  DONT_USE_CELLS='$(TILE_DONT_USE)'
+  DONT_USE_CELLS='$(TILE_DONT_USE)' \
+  SET_RC_TCL=$(TILE_ROOT)/flow/common/set_rc.tcl
 
 TILE_FLOORPLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 TILE_FLOORPLAN_FROM ?= 2_1_floorplan
 TILE_PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 TILE_PLACE_FROM ?= 3_1_place_gp_skip_io
 
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-back
 .PHONY: tile-synth tile-floorplan tile-place tile-report tile-abstract tile-check tile-image tile-congestion tile-views
 
 tile-synth:
@@ -26,8 +28,11 @@ tile-synth:
 	$(TILE_MAKE) run RUN_SCRIPT=$(TILE_ROOT)/flow/clb_tile/report_synth.tcl RUN_LOG_NAME_STEM=1_report
 
 # each stage starts from the database that the previous one saved
+# The floorplan starts from the constraints as they are now, not as synthesis copied them.
 tile-floorplan:
-	test -f $(TILE_RESULTS)/1_synth.odb
+	test -f $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_ROOT)/constraints/clb_tile_func.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_MAKE) do-1_synth
 	steps=""; run=0; \
 	for step in $(TILE_FLOORPLAN_STEPS); do \
 	  [ $$step = $(TILE_FLOORPLAN_FROM) ] && run=1; \
@@ -64,18 +69,43 @@ tile-image:
 tile-congestion:
 	$(TILE_MAKE) run RUN_SCRIPT=$(TILE_ROOT)/flow/clb_tile/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 
-# timing views and abstract for the top, from the latest tile database
-TILE_VIEW_DB ?= $(TILE_RESULTS)/3_place.odb
+# timing views and abstract for the top, from the routed tile once it exists
+TILE_VIEW_DB ?= $(if $(wildcard $(TILE_RESULTS)/6_final.odb),$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/3_place.odb)
+TILE_VIEW_SPEF ?= $(if $(findstring 6_final,$(TILE_VIEW_DB)),$(TILE_RESULTS)/6_final.spef)
 TILE_VIEWS := $(TILE_ROOT)/build/views
 
 tile-views:
 	test -f $(TILE_VIEW_DB)
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(TILE_VIEW_DB) VIEW_DIR=$(TILE_VIEWS) \
+	  VIEW_CORNER=$$corner VIEW_DB=$(TILE_VIEW_DB) VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_DIR=$(TILE_VIEWS) \
 	  VIEW_SDC=$(TILE_ROOT)/constraints/clb_tile_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_splash -threads 8 $(TILE_ROOT)/flow/clb_tile/views.tcl \
 	    > $(TILE_VIEWS)/clb_tile_$$corner.log 2>&1 || exit 1; \
 	  test -s $(TILE_VIEWS)/clb_tile_$$corner.lib || exit 1; \
 	done
+	$(if $(findstring 6_final,$(TILE_VIEW_DB)),$(TILE_MAKE) run RUN_SCRIPT=$(TILE_ROOT)/flow/clb_tile/abstract.tcl RUN_LOG_NAME_STEM=6_abstract ABSTRACT_DB=6_final.odb,true)
 	cp $(TILE_WORK)/abstract/clb_tile.lef $(TILE_VIEWS)/clb_tile.lef
+
+# clock tree, routing and the final database, each stage from the one before
+tile-cts:
+	test -f $(TILE_RESULTS)/3_place.odb
+	$(TILE_MAKE) do-4_1_cts do-4_cts
+
+tile-grt:
+	test -f $(TILE_RESULTS)/4_cts.odb
+	$(TILE_MAKE) do-5_1_grt
+
+tile-route:
+	test -f $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+tile-final:
+	test -f $(TILE_RESULTS)/5_route.odb
+	$(TILE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+tile-gds:
+	test -f $(TILE_RESULTS)/6_final.odb
+	$(TILE_MAKE) do-gds
+
+tile-back: tile-cts tile-grt tile-route tile-final tile-gds

@@ -15,11 +15,13 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/clb_fabric/config.mk \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)'
+  DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  SET_RC_TCL=$(TOP_ROOT)/flow/common/set_rc.tcl
 
 TOP_PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 TOP_PLACE_FROM ?= 3_1_place_gp_skip_io
 
+.PHONY: top-cts top-grt top-route top-final top-gds top-back
 .PHONY: top-synth top-floorplan top-place top-report top-sources top-flat-timing top-ir
 
 # synthesis always starts afresh, since the flow does not track its hook scripts
@@ -30,8 +32,11 @@ top-synth:
 
 # each stage starts from the database that the previous one saved
 # The floorplan script places the tiles, so the macro placer's stage is only a copy.
+# The floorplan starts from the constraints as they are now, not as synthesis copied them.
 top-floorplan:
-	test -f $(TOP_RESULTS)/1_synth.odb
+	test -f $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_ROOT)/constraints/clb_fabric_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_MAKE) do-1_synth
 	$(TOP_MAKE) do-2_1_floorplan
 	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
 	$(TOP_MAKE) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -76,3 +81,26 @@ top-flat-timing:
 # static drop from the routed database, with the workload's activity and the tiles' power
 top-ir:
 	FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/scripts/ir_report.tcl
+
+# clock tree, routing and the final database, each stage from the one before
+top-cts:
+	test -f $(TOP_RESULTS)/3_place.odb
+	$(TOP_MAKE) do-4_1_cts do-4_cts
+
+top-grt:
+	test -f $(TOP_RESULTS)/4_cts.odb
+	$(TOP_MAKE) do-5_1_grt
+
+top-route:
+	test -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TOP_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+top-gds:
+	test -f $(TOP_RESULTS)/6_final.odb
+	$(TOP_MAKE) do-gds
+
+top-back: top-cts top-grt top-route top-final top-gds

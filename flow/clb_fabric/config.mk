@@ -27,7 +27,10 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   clb_fabric.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/clb_fabric_func.sdc
 # for the hooks after the clock tree, where the flow has unset SDC_FILE
-export TOP_SDC = $(SDC_FILE)
+export FLOW_SDC = $(SDC_FILE)
+# The flow leaves scan_en free (the constraints read this), so that the shift
+# paths of the chains get hold repair in the same run. Sign-off holds them in each mode.
+export CLB_SCAN_FREE = 1
 
 # hardened tile, from the tile's placed abstract and the timing views that sign-off reads
 export TILE_LEF ?= $(PROJECT_ROOT)/build/views/clb_tile.lef
@@ -64,6 +67,14 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_top.tcl
+
+# clock tree
+# Timing repair waits for the constraints to be read again after the tree (post_cts.tcl). The
+# tree builder takes each tile's insertion delay from the clock tree path arcs of its view.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2

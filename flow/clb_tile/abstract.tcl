@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(ABSTRACT_DB)] ? [file rootname $::env(ABSTRACT_DB)] : "3_place"}]
+load_design $stage.odb $stage.sdc
 source [file join [file dirname [info script]] plan.tcl]
 
 set directory [file join $::env(WORK_HOME) abstract]

@@ -1,5 +1,5 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TILE_SCRIPTS := $(PROJECT_ROOT)/flow/clb_tile
+export TILE_SCRIPTS := $(PROJECT_ROOT)/flow/clb_tile
 
 export DESIGN_NAME = clb_tile
 export DESIGN_NICKNAME = clb_tile
@@ -17,6 +17,11 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   clb_frame_port.sv \
   clb_tile.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/clb_tile_func.sdc
+# for the hook after the clock tree, where the flow has unset SDC_FILE
+export FLOW_SDC = $(SDC_FILE)
+# The flow leaves scan_en free (the constraints read this), so that the shift
+# paths of the chains get hold repair in the same run. Sign-off holds them in each mode.
+export CLB_SCAN_FREE = 1
 
 # libraries
 export ASAP7_USE_VT = LVT SLVT
@@ -59,6 +64,16 @@ export GPL_TIMING_DRIVEN = 0
 export SLEW_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/regions.tcl
+
+# clock tree
+# Timing repair waits for the constraints to be read again after the tree (post_cts.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TILE_SCRIPTS)/adopt.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/adopt.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the tile keeps 8.
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2
