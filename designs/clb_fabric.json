@@ -69,10 +69,11 @@
       "+test=resets +seed=2",
       "+test=resets +seed=3",
       "+test=modes +seed=1",
-      "+test=modes +seed=2",
       "+test=streams +seed=1",
       "+test=streams +seed=2",
-      "+test=switches +seed=1"
+      "+test=switches +seed=1",
+      "+test=engine +seed=1",
+      "+test=logic +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

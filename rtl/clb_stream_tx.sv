@@ -95,17 +95,12 @@ module clb_stream_tx (
   end
 
   // output register
-  logic output_clk;
-
-  clb_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(pop),
-    .test_enable(scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    tx_data <= entry_data[read_pointer];
+  // pop follows tx_ready in the same cycle, and a clock gate's clock arrives a quarter period
+  // ahead of the registers, so the enable goes to the D inputs instead.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      tx_data <= entry_data[read_pointer];
+    end
   end
 
   always_ff @(posedge clk) begin

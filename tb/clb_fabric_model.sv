@@ -264,7 +264,7 @@ package clb_fabric_model_pkg;
       check = stored[address][71:64];
     endfunction
 
-    // compares an observed read; with scrubbing, a single error may already be written back
+    // with scrubbing on, a single error may already have been written back
     function bit accept_read(bit [9:0] address, bit [63:0] data, bit [7:0] check, bit sec, bit ded,
                              bit address_error, bit scrubbing);
       bit [63:0] expected_data;
@@ -294,7 +294,7 @@ package clb_fabric_model_pkg;
     int carry;
   } module_config_t;
 
-  // lut of a pass-through or accumulator module: o5a = in[0], o5b = in[1]
+  // lut of a pass-through or accumulator module, o5a = in[0] and o5b = in[1]
   localparam bit [63:0] LUT_PASS = {32'hCCCC_CCCC, 32'hAAAA_AAAA};
 
   function automatic bit [63:0] pack_b(module_config_t config_value);
@@ -330,7 +330,7 @@ package clb_fabric_model_pkg;
     return config_value;
   endfunction
 
-  // crossbar: residue of input k of slot s, and the select for crossbar source i
+  // crossbar residue of input k of slot s, and the tap that reaches source i
   function automatic int residue(int k, int slot);
     return (k + slot) % 4;
   endfunction
@@ -345,7 +345,7 @@ package clb_fabric_model_pkg;
     return 4 * tap + residue(k, slot);
   endfunction
 
-  // one module for one edge: outputs D, enable, clear and carry out
+  // one module for one edge
   function automatic void module_eval(input bit [63:0] a, input bit [63:0] b, input bit [7:0] in,
                                       input bit chain, output bit [3:0] d, output bit enable,
                                       output bit clear, output bit carry_out);
@@ -371,7 +371,7 @@ package clb_fabric_model_pkg;
     clear = config_value.clear == 0 ? 1'b0 : in[config_value.clear];
   endfunction
 
-  // switches: entry n of the select list is the switch id
+  // switch ids follow the select list of the top frames
 
   function automatic int tile_switch(int column, int row, int side, int j);
     if (column == 0 && side == 0) return 48 * row + j;
@@ -380,7 +380,7 @@ package clb_fabric_model_pkg;
     return 834 + 48 * row + j;
   endfunction
 
-  // -1 for a sink
+  // column -1 for a sink
   function automatic void switch_location(input int n, output int column, output int row,
                                           output int side, output int j);
     column = -1;
@@ -464,7 +464,7 @@ package clb_fabric_model_pkg;
     return frame_address(tile, 2 * (side * N + slot) + int'(frame_b));
   endfunction
 
-  // fabric configuration held by the bench: selects and module frames
+  // configuration held by the bench as selects, luts and frame b fields
   class fabric_config;
     int select[SWITCHES];
     bit [63:0] lut[8][2][N];
@@ -518,14 +518,14 @@ package clb_fabric_model_pkg;
       return candidate(n, select[n]);
     endfunction
 
-    // crossbar source of input k of a module: routing input (0 to 47), feedback (48 and up) or -1
+    // crossbar source of input k, a routing input below 48, a feedback above, or -1
     function int crossbar(int tile, int side, int slot, int k);
       return tap_source(modules[tile][side][slot].select[k], k, slot);
     endfunction
   endclass
 
-  // value of a source in a pass-through configuration: a stream source bit and the
-  // number of registers between it and the sink, a constant, or unknown
+  // a sink of a pass-through configuration traced to a stream source bit and the number of
+  // registers on the way, or to a constant, or unknown for a loop
   class path_model;
     fabric_config fabric;
     int memo_source[int];
@@ -624,8 +624,199 @@ package clb_fabric_model_pkg;
     endfunction
   endclass
 
-  // west cluster of a column 0 tile whose active modules load only on an rx beat:
-  // each step is the edge on which the popped beat reaches them
+  // three-valued signals, bit 1 known and bit 0 the value
+  typedef bit [1:0] level_t;
+  localparam level_t LOW = 2'b10;
+  localparam level_t HIGH = 2'b11;
+  localparam level_t UNKNOWN = 2'b00;
+
+  function automatic level_t level(bit value);
+    return {1'b1, value};
+  endfunction
+
+  function automatic level_t level_xor(level_t a, level_t b);
+    if (a[1] && b[1]) return {1'b1, a[0] ^ b[0]};
+    return UNKNOWN;
+  endfunction
+
+  function automatic level_t level_mux(level_t select, level_t one, level_t zero);
+    if (select[1]) return select[0] ? one : zero;
+    if (one == zero) return one;
+    return UNKNOWN;
+  endfunction
+
+  function automatic level_t level_majority(level_t a, level_t b, level_t c);
+    if (a[1] && b[1] && a[0] == b[0]) return a;
+    if (a[1] && c[1] && a[0] == c[0]) return a;
+    if (b[1] && c[1] && b[0] == c[0]) return b;
+    return UNKNOWN;
+  endfunction
+
+  // lut half addressed by inputs that may be unknown
+  function automatic level_t level_lut(bit [31:0] half, bit [4:0] value, bit [4:0] known);
+    bit first;
+    bit found = 0;
+    if (known == 5'h1F) return level(half[value]);
+    for (int x = 0; x < 32; x++)
+      if (((5'(x) ^ value) & known) == 0) begin
+        if (!found) begin
+          first = half[x];
+          found = 1;
+        end else if (half[x] != first) return UNKNOWN;
+      end
+    return level(first);
+  endfunction
+
+  // one module for one edge, in three values
+  function automatic void module_levels(input bit [63:0] a, input module_config_t config_value,
+                                        input level_t in[8], input level_t chain,
+                                        output level_t d[4], output level_t enable,
+                                        output level_t clear, output level_t carry_out);
+    bit [4:0] value, known;
+    level_t o5a, o5b, o6, carry_in, sum0, c0, sum1;
+    level_t choice[8];
+    for (int k = 0; k < 5; k++) begin
+      value[k] = in[k][0];
+      known[k] = in[k][1];
+    end
+    o5a = level_lut(a[31:0], value, known);
+    o5b = level_lut(a[63:32], value, known);
+    o6 = level_mux(in[5], o5b, o5a);
+    case (config_value.carry)
+      0: carry_in = chain;
+      1: carry_in = LOW;
+      2: carry_in = HIGH;
+      default: carry_in = in[5];
+    endcase
+    sum0 = level_xor(level_xor(o5a, in[6]), carry_in);
+    c0 = level_majority(o5a, in[6], carry_in);
+    sum1 = level_xor(level_xor(o5b, in[7]), c0);
+    carry_out = level_majority(o5b, in[7], c0);
+    choice = '{o6, o5a, o5b, sum0, sum1, carry_out, in[6], in[7]};
+    for (int r = 0; r < 4; r++) d[r] = choice[config_value.source[r]];
+    enable = config_value.enable == 0 ? HIGH : in[config_value.enable];
+    clear = config_value.clear == 0 ? LOW : in[config_value.clear];
+  endfunction
+
+  function automatic level_t register_next(level_t q, level_t d, level_t enable, level_t clear);
+    level_t kept = level_mux(enable, d, q);
+    if (clear == HIGH) return LOW;
+    if (clear == LOW) return kept;
+    return kept == LOW ? LOW : UNKNOWN;
+  endfunction
+
+  // every module register and switch register of the fabric, edge by edge, with the stream
+  // sources as inputs. Unknown covers state that the bench cannot know, such as the registers
+  // at the start of a run configuration.
+  class fabric_model;
+    fabric_config fabric;
+    level_t q[8][2][N][4];
+    level_t switch_q[SWITCHES];
+    level_t outputs[8][2][48];
+    int source_of[SWITCHES];
+    int tap[8][2][N][8];
+    int input_switch[8][2][48];
+
+    function new(fabric_config fabric);
+      this.fabric = fabric;
+      foreach (input_switch[t, e, i]) input_switch[t][e][i] = fabric.input_switch(t, e, i);
+      forget();
+    endfunction
+
+    function void forget();
+      foreach (q[t, e, s, r]) q[t][e][s][r] = UNKNOWN;
+      foreach (switch_q[n]) switch_q[n] = UNKNOWN;
+    endfunction
+
+    // the configuration is read once for each round
+    function void configure();
+      foreach (source_of[n]) source_of[n] = candidate(n, fabric.select[n]);
+      foreach (tap[t, e, s, k]) tap[t][e][s][k] = fabric.crossbar(t, e, s, k);
+    endfunction
+
+    function level_t source_level(int source, bit [255:0] data, bit data_known, level_t valid);
+      int tile, side, index;
+      if (source == SOURCE_ZERO) return LOW;
+      if (source == SOURCE_RX_VALID) return valid;
+      if (source >= 0 && source < 256) return data_known ? level(data[source]) : UNKNOWN;
+      if (source < SOURCE_OUT) return UNKNOWN;
+      out_location(source, tile, side, index);
+      return outputs[tile][side][index];
+    endfunction
+
+    // bypassed outputs settle in a few passes, because the configuration has no loop
+    function void cluster_edge(int t, int e, output level_t next[N][4]);
+      level_t d_all[N][4];
+      level_t enable_all[N], clear_all[N];
+      for (int s = 0; s < N; s++)
+        for (int r = 0; r < 4; r++)
+          outputs[t][e][4 * s + r] = fabric.modules[t][e][s].bypass[r] ? UNKNOWN : q[t][e][s][r];
+      for (int pass = 0; pass < N + 2; pass++) begin
+        bit changed = 0;
+        level_t chain = UNKNOWN;
+        for (int s = 0; s < N; s++) begin
+          level_t in[8];
+          level_t d[4];
+          level_t enable, clear, carry_out;
+          module_config_t config_value = fabric.modules[t][e][s];
+          for (int k = 0; k < 8; k++) begin
+            int source = tap[t][e][s][k];
+            if (source < 0) in[k] = LOW;
+            else if (source < 48) in[k] = switch_q[input_switch[t][e][source]];
+            else in[k] = outputs[t][e][source - 48];
+          end
+          module_levels(fabric.lut[t][e][s], config_value, in, chain, d, enable, clear, carry_out);
+          chain = carry_out;
+          for (int r = 0; r < 4; r++) begin
+            d_all[s][r] = d[r];
+            if (config_value.bypass[r] && outputs[t][e][4 * s + r] != d[r]) begin
+              outputs[t][e][4 * s + r] = d[r];
+              changed = 1;
+            end
+          end
+          enable_all[s] = enable;
+          clear_all[s] = clear;
+        end
+        if (!changed) break;
+      end
+      for (int s = 0; s < N; s++)
+        for (int r = 0; r < 4; r++)
+          next[s][r] = register_next(q[t][e][s][r], d_all[s][r], enable_all[s], clear_all[s]);
+    endfunction
+
+    // one fabric edge, and whether any register changed
+    function bit clock_edge(bit [255:0] data, bit data_known, level_t valid);
+      level_t next_q[8][2][N][4];
+      level_t next_switch[SWITCHES];
+      bit changed = 0;
+      for (int t = 0; t < 8; t++)
+        for (int e = 0; e < 2; e++) begin
+          level_t next[N][4];
+          cluster_edge(t, e, next);
+          for (int s = 0; s < N; s++)
+            for (int r = 0; r < 4; r++) next_q[t][e][s][r] = next[s][r];
+        end
+      foreach (next_switch[n]) next_switch[n] = source_level(source_of[n], data, data_known, valid);
+      foreach (q[t, e, s, r])
+        if (q[t][e][s][r] != next_q[t][e][s][r]) begin
+          q[t][e][s][r] = next_q[t][e][s][r];
+          changed = 1;
+        end
+      foreach (switch_q[n])
+        if (switch_q[n] != next_switch[n]) begin
+          switch_q[n] = next_switch[n];
+          changed = 1;
+        end
+      return changed;
+    endfunction
+
+    function level_t sink(int q_index);
+      return switch_q[SINK_BASE + q_index];
+    endfunction
+  endclass
+
+  // west cluster of a column 0 tile whose active modules load only on an rx beat, so each
+  // step is the edge on which the popped beat reaches them
   class cluster_model;
     fabric_config fabric;
     int tile;

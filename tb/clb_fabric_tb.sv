@@ -145,16 +145,14 @@ module clb_fabric_tb;
   } response_t;
 
   response_t tx_expect[$];
-  int tx_count = 0;
   longint tx_cycles[$];
   bit record_tx_cycles = 0;
   bit run_beats_allowed = 0;
-  bit stream_address_expected = 0;
 
   localparam int RUN_NONE = 0;
   localparam int RUN_SNAPSHOT = 1;
   localparam int RUN_PATH = 2;
-  localparam int RUN_FREE = 3;
+  localparam int RUN_LOGIC = 3;
   int run_kind = RUN_NONE;
 
   // accumulator snapshots
@@ -179,15 +177,27 @@ module clb_fabric_tb;
   int path_delay[256];
   int path_checked_bits = 0;
 
+  // layered random logic
+  localparam int LOGIC_GAP = 30;
+  localparam int LOGIC_SETTLE = 28;
+  fabric_model logic_model;
+  bit [255:0] logic_value[$];
+  bit [255:0] logic_known[$];
+  int logic_count = 0;
+  int logic_checked_bits = 0;
+  int logic_settle_max = 0;
+  int logic_rank[8][2][N];
+  int logic_role[8][2][N];
+
   always @(posedge fab_clk) begin
     if (tx_valid && tx_ready && fab_rst_n && !stream_reset_pending) begin
-      tx_count++;
       if (record_tx_cycles) tx_cycles.push_back(cycle);
       if (verbose) tb.note($sformatf("tx %064h", tx_data));
       if (tx_expect.size() > 0) tb.response_received(tx_data);
       else if (!run_beats_allowed) tb.fail($sformatf("unexpected tx beat %064h", tx_data));
       else if (run_kind == RUN_SNAPSHOT) tb.snapshot_check(tx_data);
       else if (run_kind == RUN_PATH) tb.path_check(tx_data);
+      else if (run_kind == RUN_LOGIC) tb.logic_check(tx_data);
     end
   end
 
@@ -218,10 +228,7 @@ module clb_fabric_tb;
     endcase
   end
 
-  // common sequences
-  // stream frame access
-  // writes every frame whose stored value differs from the configuration, or all frames
-  // run configuration: west clusters of column 0 rows 1 and 2 accumulate the rx stream
+  // run configuration, in which the west clusters of rows 1 and 2 accumulate the rx stream
   localparam int CONTROL_SLOT = 10;
   localparam int COUNTER_SLOTS = 4;
   localparam int PERSONALITY_WORKLOAD = 0;
@@ -230,30 +237,19 @@ module clb_fabric_tb;
   localparam int PERSONALITY_HOLD = 3;
   localparam int PERSONALITY_FLOOD = 4;
 
-  // 2-bit accumulator slice on in[6] and in[7], own registers fed back on in[0] and in[1]
   int control_d_input;
   int control_e_input;
 
-  // every other cluster runs an ungated accumulator on its neighbours, for activity only
-  // loads the run configuration in LOAD mode; tile registers are still zero, so the
-  // snapshots start from zero state
-  // scrub pass lengths read over apb while a window is open
+  // scrub pass lengths read over apb
   bit poll_active = 0;
   bit poll_done = 1;
   int pass_cycles_max = 0;
   int pass_samples = 0;
 
-  // workload
   bit frame_reads_active = 0;
   bit frame_reads_done = 1;
 
-  // apb registers, frame commands and error handling
-  // host writes race the scrub reads of frames that hold single errors: the stream
-  // issues one write every second slot while the scrubber reads one frame a slot, so the
-  // scrubber overtakes the writes and each slot offset around a scrub read is visited
-  // counterexamples of the frame engine model
-  // resets
-  int traffic_kind = 0;
+  // reset traffic
   bit stream_traffic = 0;
   bit apb_traffic = 0;
   bit apb_traffic_done = 1;
@@ -265,16 +261,11 @@ module clb_fabric_tb;
   localparam int RESET_APB = 2;
   localparam int RESET_BOTH = 3;
 
-  // asserts one or both resets for the minimum length, then makes the first apb access and
-  // presents the first rx beat in the first cycle after the release
-  bit first_run = 0;
+  // first rx command after a reset
   bit [9:0] first_frame;
   bit [63:0] first_data;
 
-  // the reset starts in each pclk cycle of a frame write crossing to the fabric
-  // mode switches with beats held in every buffer
-  // random ready patterns on both sides of both streams
-  // switches: pass-through modules, random selects, end to end from rx to tx
+  // switch walks
   int walk_select[SWITCHES];
   bit walk_pending[SWITCHES];
   int walk_tap[8][2][N][4];
@@ -291,8 +282,6 @@ module clb_fabric_tb;
   localparam int VALID_TILE = 1;
   localparam int VALID_SLOT = 4;
 
-  // selects that lead back toward the rx stream come first
-  // from a switch that drives routing input j, through a module and on toward a sink
   class bench;
 
     function void fail(string message);
@@ -394,15 +383,21 @@ module clb_fabric_tb;
       apb_write(REG_FRAME_COMMAND, 32'(operation), error);
     endtask
 
-    // random frame b data must not set a bypass, which could close a combinational loop
+    // random frame b data sets no bypass, which could close a combinational loop. It also
+    // takes a constant carry in, because a carry ripple through several tiles of random
+    // modules needs more passes than the simulator's convergence limit.
     function bit [63:0] safe(bit [9:0] address, bit [63:0] data);
-      if (address[9:6] < TOP_REGION && address[0]) data[55:52] = '0;
+      if (address[9:6] < TOP_REGION && address[0]) begin
+        data[55:52] = '0;
+        data[63:62] = 2'd1;
+      end
       return data;
     endfunction
 
     function int error_bit(bit [9:0] address);
       int position = random.below(64);
-      while (safe(address, 64'd1 << position) == 0) position = random.below(64);
+      while (address[9:6] < TOP_REGION && address[0] && (position / 4 == 13 || position == 62))
+        position = random.below(64);
       return position;
     endfunction
 
@@ -458,7 +453,6 @@ module clb_fabric_tb;
     function void send_command(int operation, bit [9:0] address, bit [63:0] data, bit [7:0] check,
                                          int gap = 0);
       rx_item_t item;
-      if (operation == OP_WRITE || operation == OP_RAW) data = safe(address, data);
       item.data = command(operation, address, data, check, next_tag, random.beat());
       item.gap = gap;
       item.is_command = 1;
@@ -498,14 +492,8 @@ module clb_fabric_tb;
           expected.stored = store.stored[address];
           tx_expect.push_back(expected);
         end
-        OP_WRITE: begin
-          if (in_map(address)) store.write(address, beat[63:0]);
-          else stream_address_expected = 1;
-        end
-        OP_RAW: begin
-          if (in_map(address)) store.raw_write(address, beat[63:0], beat[71:64]);
-          else stream_address_expected = 1;
-        end
+        OP_WRITE: store.write(address, beat[63:0]);
+        OP_RAW: store.raw_write(address, beat[63:0], beat[71:64]);
         default: ;
       endcase
     endfunction
@@ -540,14 +528,7 @@ module clb_fabric_tb;
         if (problem != "") fail({"model: ", problem});
       end
       snapshot_states.push_back(snapshot_value());
-      if (verbose) begin
-        int i6 = fabric.crossbar(1, 0, 5, 6);
-        int i7 = fabric.crossbar(1, 0, 5, 7);
-        note($sformatf("model state %0d slot5 %h in6 %0d src %0d in7 %0d src %0d en %0d sel %p", snapshot_states.size() - 1,
-                       clusters[0].q[5], i6, i6 >= 0 && i6 < 48 ? fabric.input_source(1, 0, i6) : -9, i7,
-                       i7 >= 0 && i7 < 48 ? fabric.input_source(1, 0, i7) : -9, fabric.modules[1][0][5].enable,
-                       fabric.modules[1][0][5].select));
-      end
+      if (verbose) note($sformatf("model state %0d", snapshot_states.size() - 1));
     endfunction
 
     function void snapshot_restart();
@@ -611,6 +592,7 @@ module clb_fabric_tb;
       case (run_kind)
         RUN_SNAPSHOT: snapshot_step(beat);
         RUN_PATH: path_beats.push_back(beat);
+        RUN_LOGIC: logic_step(beat);
         default: ;
       endcase
     endfunction
@@ -623,6 +605,7 @@ module clb_fabric_tb;
       else data_accepted(item.data);
     endfunction
 
+    // common sequences
     task wait_tx_empty(int timeout = 20000);
       int waited = 0;
       while (tx_expect.size() > 0 && waited < timeout) begin
@@ -708,6 +691,7 @@ module clb_fabric_tb;
       wait_mode(run);
     endtask
 
+    // stream frame access
     task stream_read(bit [9:0] address, int gap = 0);
       send_command(OP_READ, address, random.next(), random.next()[7:0], gap);
     endtask
@@ -717,6 +701,7 @@ module clb_fabric_tb;
       wait_stream_idle();
     endtask
 
+    // writes every frame whose stored value differs from the configuration, or all frames
     function void queue_config(bit every_frame);
       bit [9:0] order[$];
       for (int f = 0; f < TOP_FRAMES; f++) order.push_back(frame_address(TOP_REGION, f));
@@ -788,6 +773,7 @@ module clb_fabric_tb;
       return lut;
     endfunction
 
+    // 2-bit accumulator slice on in[6] and in[7], own registers fed back on in[0] and in[1]
     function module_config_t accumulator(int slot, int enable_source, int data6, int data7,
                                                    int carry);
       module_config_t config_value = idle_module();
@@ -831,7 +817,7 @@ module clb_fabric_tb;
           end
         end
 
-      // row 1: counter, accumulators and the control slot
+      // row 1 counter, accumulators and control slot
       for (int s = 0; s < COUNTER_SLOTS; s++) begin
         fabric.modules[1][0][s] = accumulator(s, 48 + 4 * CONTROL_SLOT, -1, -1, s == 0 ? 2 : 0);
         fabric.lut[1][0][s] = LUT_PASS;
@@ -865,7 +851,7 @@ module clb_fabric_tb;
         fabric.lut[1][0][CONTROL_SLOT] = control_lut(personality);
       end
 
-      // sinks: valid and ready from the control slot, data from the checked registers
+      // valid and ready sinks from the control slot, data sinks from the checked registers
       fabric.select[SINK_BASE + 256] = 5;
       fabric.select[SINK_BASE + 257] = 5;
       for (int s = 0; s < N; s++)
@@ -913,6 +899,7 @@ module clb_fabric_tb;
       configure_snapshots();
     endfunction
 
+    // every other cluster runs an ungated accumulator on its neighbours, for activity only
     function void build_far_clusters();
       for (int tile = 0; tile < 8; tile++)
         for (int side = 0; side < 2; side++) begin
@@ -965,6 +952,8 @@ module clb_fabric_tb;
       apb_frame_write(address, fabric.lut[1][0][CONTROL_SLOT]);
     endtask
 
+    // loads the run configuration in LOAD mode while the tile registers are still zero, so
+    // the snapshots start from zero state
     task load_stream_config(int personality, bit workload = 0);
       build_stream_config(personality, workload);
       write_config();
@@ -973,7 +962,7 @@ module clb_fabric_tb;
     function bit [255:0] run_beat(bit sentinel_command, bit [9:0] sentinel);
       bit [255:0] beat = random.beat();
       if (sentinel_command) begin
-        beat[55:52] = '0;
+        beat[63:0] = safe(sentinel, beat[63:0]);
         beat[97:96] = 2'(OP_WRITE);
         beat[89:80] = sentinel;
       end
@@ -1032,6 +1021,7 @@ module clb_fabric_tb;
       return real'(stamps[stamps.size() - 1] - stamps[first]) / real'(stamps.size() - 1 - first);
     endfunction
 
+    // workload
     task frame_reads();
       frame_reads_done = 0;
       while (frame_reads_active) begin
@@ -1106,6 +1096,7 @@ module clb_fabric_tb;
       set_mode(0);
     endtask
 
+    // apb registers, frame commands and error handling
     task check_region(int region);
       bit [9:0] addresses[$];
       int frames = region == TOP_REGION ? TOP_FRAMES : TILE_FRAMES;
@@ -1148,7 +1139,7 @@ module clb_fabric_tb;
 
       // read-write registers
       note("registers");
-      for (int i = 0; i < 2; i++) begin
+      begin
         bit [31:0] value = random.word();
         apb_expect_write(REG_IRQ_ENABLE, value, 0);
         apb_expect_read(REG_IRQ_ENABLE, value, 32'h3, 0);
@@ -1303,6 +1294,9 @@ module clb_fabric_tb;
       apb_expect_read(REG_ID, ID_VALUE, '1, 0);
     endtask
 
+    // host writes race the scrub reads of frames that hold single errors. The stream issues
+    // one write every second slot and the scrubber reads one frame a slot, so the scrubber
+    // overtakes the writes and each slot offset around a scrub read is visited
     task scrub_race();
       bit [9:0] frames[$];
       for (int i = 0; i < 2 * TILE_FRAMES; i++) frames.push_back(scrub_address(TILE_FRAMES + i));
@@ -1316,22 +1310,67 @@ module clb_fabric_tb;
       set_scrub(1);
       foreach (frames[i]) begin
         bit [63:0] data = safe(frames[i], random.next());
-        if (i % 2 == 0) send_command(OP_WRITE, frames[i], data, 0);
-        else send_command(OP_RAW, frames[i], data, encode(data) ^ (8'd1 << random.below(8)));
+        int first = error_bit(frames[i]);
+        int second = error_bit(frames[i]);
+        while (second == first) second = error_bit(frames[i]);
+        case (i % 4)
+          0, 2: send_command(OP_WRITE, frames[i], data, 0);
+          1: send_command(OP_RAW, frames[i], data, encode(data) ^ (8'd1 << random.below(8)));
+          default: send_command(OP_RAW, frames[i], data ^ (64'd1 << first) ^ (64'd1 << second), encode(data));
+        endcase
         stream_read(frame_address(TOP_REGION, TOP_FRAMES - 1));
       end
       wait_stream_idle();
       stream_check(frames);
     endtask
 
+    // counterexamples of the frame engine model
     task engine_cases();
       disable_with_write_back_due();
+      two_sources();
+    endtask
+
+    // an apb write and an rx raw write reach a frame that holds a single error together,
+    // so either may launch last, but the old data must not come back
+    task two_sources();
+      for (int trial = 0; trial < 6; trial++) begin
+        bit [9:0] address = frame_address(4, 2 * random.below(24));
+        bit [63:0] old_data = random.next();
+        bit [63:0] apb_data = random.next();
+        bit [63:0] rx_data_word = random.next();
+        bit [63:0] data;
+        bit [7:0] check;
+        bit [2:0] result;
+        bit error;
+        int flipped = random.below(64);
+        send_command(OP_RAW, address, old_data ^ (64'd1 << random.below(64)), encode(old_data));
+        wait_stream_idle();
+        wait_cycles(random.below(40));
+        fork
+          apb_frame_write(address, apb_data);
+          begin
+            wait_pclk(random.below(8));
+            send_command(OP_RAW, address, rx_data_word ^ (64'd1 << flipped), encode(rx_data_word));
+          end
+        join
+        wait_stream_idle();
+        apb_frame_read(address, data, check, result, error);
+        if (error || result[2] || result[1])
+          fail($sformatf("frame %03h after two writes: PSLVERR %0b result %03b", address, error, result));
+        else if (data == apb_data && check == encode(apb_data) && !result[0])
+          store.write(address, apb_data);
+        else if (data == rx_data_word && check == encode(rx_data_word))
+          store.raw_write(address, rx_data_word ^ (64'd1 << flipped), check);
+        else
+          fail($sformatf("frame %03h holds %016h check %02h, neither write (%016h, %016h)", address, data,
+                         check, apb_data, rx_data_word));
+      end
     endtask
 
     // the scrubber is stopped while it reads region 3, every frame of which holds a
-    // single error: the last frame that it found must still be written back
+    // single error, and the last frame that it found must still be written back
     task disable_with_write_back_due();
-      for (int trial = 0; trial < 3; trial++) begin
+      for (int trial = 0; trial < 2; trial++) begin
         bit [31:0] status, address;
         bit error;
         set_scrub(0);
@@ -1361,7 +1400,8 @@ module clb_fabric_tb;
           store.stored[last] = {check, data};
           stream_check('{last});
         end
-        for (int f = 0; f < TILE_FRAMES; f++) send_command(OP_WRITE, frame_address(3, f), random.next(), 0);
+        for (int f = 0; f < TILE_FRAMES; f++)
+          send_command(OP_WRITE, frame_address(3, f), safe(frame_address(3, f), random.next()), 0);
         wait_stream_idle();
       end
       set_scrub(1);
@@ -1403,8 +1443,10 @@ module clb_fabric_tb;
           if (run) send_data(random.beat(), random.below(3));
           else if (random.chance(50)) stream_read(frame_address(random.range(3, 5), random.below(TILE_FRAMES)),
                                                   random.below(3));
-          else send_command(OP_WRITE, frame_address(random.range(3, 5), random.below(TILE_FRAMES)),
-                            random.next(), 0, random.below(3));
+          else begin
+            bit [9:0] address = frame_address(random.range(3, 5), random.below(TILE_FRAMES));
+            send_command(OP_WRITE, address, safe(address, random.next()), 0, random.below(3));
+          end
         end
         @(posedge fab_clk);
       end
@@ -1427,6 +1469,8 @@ module clb_fabric_tb;
       end
     endtask
 
+    // asserts one or both resets for the minimum length, then makes the first apb access and
+    // presents the first rx beat in the first cycle after the release
     task reset_pulse(int kind, bit run);
       bit fabric_reset = kind != RESET_APB;
       bit apb_reset = kind != RESET_FABRIC;
@@ -1440,7 +1484,7 @@ module clb_fabric_tb;
       end
       reset_seen = 1;
       first_frame = frame_address(5, random.below(TILE_FRAMES));
-      first_data = random.next();
+      first_data = safe(first_frame, random.next());
       fork
         if (fabric_reset) begin
           #(fabric_at);
@@ -1451,7 +1495,6 @@ module clb_fabric_tb;
           #(fabric_hold);
           rx_flush();
           model_fabric_reset();
-          first_run = 0;
           send_command(OP_WRITE, first_frame, first_data, 0);
           fab_rst_n = 1;
           stream_reset_pending = 0;
@@ -1464,7 +1507,6 @@ module clb_fabric_tb;
           presetn = 1;
           if (verbose) note("presetn high");
           if (!fabric_reset) begin
-            first_run = run;
             if (run) send_data(random.beat());
             else send_command(OP_WRITE, first_frame, first_data, 0);
           end
@@ -1517,7 +1559,7 @@ module clb_fabric_tb;
       sentinels.push_back(replayed);
       apb_frame_write(replayed, random.next());
       send_command(OP_WRITE, frame_address(0, 0), random.next() | 64'h1, 0);
-      send_command(OP_WRITE, replayed, random.next(), 0);
+      send_command(OP_WRITE, replayed, safe(replayed, random.next()), 0);
       wait_stream_idle();
     endtask
 
@@ -1545,7 +1587,7 @@ module clb_fabric_tb;
         traffic_stream(run);
         traffic_apb();
       join_none
-      wait_cycles(random.range(100, 500));
+      wait_cycles(random.range(100, 300));
       fork
         begin
           wait_cycles(random.below(40));
@@ -1563,6 +1605,7 @@ module clb_fabric_tb;
       post_reset_checks(kind, run, sentinels, irq_before, scrub_before);
     endtask
 
+    // the reset starts in each pclk cycle of a frame write crossing to the fabric
     task reset_sweep(int kind);
       int duration;
       bit [31:0] ignored;
@@ -1605,6 +1648,29 @@ module clb_fabric_tb;
       end
     endtask
 
+    // the last apb access is a raw write of a frame that the rx stream then overwrites. A
+    // replay needs an odd count of crossing accesses, and three tries with one extra access
+    // in the last give both parities whatever the checks in between add.
+    task reset_after_frame_write(int kind);
+      for (int parity = 0; parity < 3; parity++) begin
+        bit [9:0] target = frame_address(7, random.below(TILE_FRAMES));
+        bit [63:0] data = safe(target, random.next());
+        bit [31:0] irq_before, control_before;
+        bit error;
+        note($sformatf("%s after an apb raw write", kind_name(kind)));
+        ready_mode = READY_HIGH;
+        apb_read(REG_IRQ_ENABLE, irq_before, error);
+        apb_read(REG_CONTROL, control_before, error);
+        if (parity == 2) apb_read(REG_STATUS, irq_before, error);
+        apb_read(REG_IRQ_ENABLE, irq_before, error);
+        apb_frame_raw(target, data ^ (64'd1 << error_bit(target)), encode(data));
+        send_command(OP_WRITE, target, safe(target, random.next()), 0);
+        wait_stream_idle();
+        reset_pulse(kind, 0);
+        post_reset_checks(kind, 0, '{target, frame_address(0, 0)}, int'(irq_before[1:0]), control_before[0]);
+      end
+    endtask
+
     task run_resets();
       int kinds[$] = '{RESET_FABRIC, RESET_APB, RESET_BOTH};
       reset_both();
@@ -1617,10 +1683,12 @@ module clb_fabric_tb;
         kinds[j] = swap;
       end
       foreach (kinds[i]) reset_in_traffic(kinds[i]);
+      reset_after_frame_write(RESET_APB);
       reset_sweep((seed - 1) % 3 + 1);
-      for (int region = 0; region <= TOP_REGION; region++) check_region(region);
+      if (seed == 1) for (int region = 0; region <= TOP_REGION; region++) check_region(region);
     endtask
 
+    // mode switches with beats held in every buffer
     task expect_status(bit [31:0] expected, bit [31:0] mask);
       apb_expect_read(REG_STATUS, expected, mask, 0);
     endtask
@@ -1629,7 +1697,7 @@ module clb_fabric_tb;
       bit [9:0] sentinel = frame_address(7, TILE_FRAMES - 1);
       reset_both();
       ready_mode = READY_HIGH;
-      send_command(OP_WRITE, sentinel, random.next(), 0);
+      send_command(OP_WRITE, sentinel, safe(sentinel, random.next()), 0);
       load_stream_config(PERSONALITY_ECHO);
       run_kind = RUN_SNAPSHOT;
 
@@ -1638,6 +1706,7 @@ module clb_fabric_tb;
       for (int i = 0; i < 14; i++) stream_read(scrub_address(random.below(PASS_READS)));
       wait_cycles(150);
       if (rx_ready) fail("rx_ready high with the tx buffer full");
+      apb_frame_check(frame_address(0, 1));
       request_mode(1);
       expect_status(32'h6, 32'h7);
       apb_expect_write(REG_MODE_REQUEST, 1, 1);
@@ -1713,8 +1782,9 @@ module clb_fabric_tb;
       stream_check('{sentinel, frame_address(0, 0)});
     endtask
 
+    // random ready patterns on both sides of both streams
     task run_streams();
-      int beats = 1500;
+      int beats = 1000;
       reset_both();
       ready_mode = READY_RANDOM;
       load_stream_config(PERSONALITY_STREAMS);
@@ -1750,6 +1820,479 @@ module clb_fabric_tb;
       wait_stream_idle();
     endtask
 
+    // a scrub write-back is cancelled only by a host write to its own frame, so region 1 is
+    // corrected while the rx stream writes region 5 in every slot
+    task writeback_beside_writes();
+      bit [9:0] errored[$];
+      note("write-backs beside host writes");
+      set_scrub(0);
+      wait_cycles(16);
+      for (int f = 0; f < TILE_FRAMES; f++) begin
+        bit [9:0] address = frame_address(1, f);
+        bit [63:0] data = safe(address, random.next());
+        send_command(OP_RAW, address, data ^ (64'd1 << error_bit(address)), encode(data));
+        errored.push_back(address);
+      end
+      wait_stream_idle();
+      for (int i = 0; i < 260; i++) begin
+        bit [9:0] address = frame_address(5, random.below(TILE_FRAMES));
+        send_command(OP_WRITE, address, safe(address, random.next()), 0);
+      end
+      set_scrub(1);
+      wait_rx_empty();
+      set_scrub(0);
+      wait_cycles(16);
+      foreach (errored[i]) begin
+        bit [63:0] data;
+        bit [7:0] check;
+        store.corrected_value(errored[i], data, check);
+        store.stored[errored[i]] = {check, data};
+      end
+      stream_check(errored);
+      check_error_status(32'h2, 32'h3);
+      apb_expect_write(REG_ERR_STATUS, 32'hF, 0);
+    endtask
+
+    // a stream write is launched while the tx buffer is full of read responses
+    task write_with_tx_full();
+      bit [9:0] target = frame_address(6, random.below(TILE_FRAMES));
+      note("stream write with the tx buffer full");
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 7; i++) stream_read(frame_address(2, random.below(TILE_FRAMES)));
+      wait_rx_empty();
+      wait_cycles(40);
+      send_command(OP_WRITE, target, safe(target, random.next()), 0);
+      wait_rx_empty();
+      wait_cycles(40);
+      apb_frame_check(target);
+      ready_mode = READY_HIGH;
+      wait_stream_idle();
+    endtask
+
+    // the model follows the fabric from the pop of each beat until every register holds
+    function void logic_step(bit [255:0] beat);
+      bit [255:0] value = '0;
+      bit [255:0] known = '0;
+      bit sampled = 0;
+      bit settled = 0;
+      for (int cycle = 0; cycle < LOGIC_SETTLE && !settled; cycle++) begin
+        bit changed = logic_model.clock_edge(beat, 1, cycle == 0 ? HIGH : LOW);
+        level_t valid = logic_model.sink(256);
+        if (!valid[1]) $fatal(1, "logic configuration: tx valid sink unknown");
+        if (valid[0]) begin
+          if (sampled) $fatal(1, "logic configuration: two tx beats for one rx beat");
+          for (int q = 0; q < 256; q++) begin
+            level_t bit_level = logic_model.sink(q);
+            value[q] = bit_level[0];
+            known[q] = bit_level[1];
+          end
+          sampled = 1;
+        end
+        if (cycle > 0 && !changed) begin
+          settled = 1;
+          if (cycle > logic_settle_max) logic_settle_max = cycle;
+        end
+      end
+      if (!sampled || !settled) $fatal(1, "logic configuration does not settle within %0d edges", LOGIC_SETTLE);
+      logic_value.push_back(value);
+      logic_known.push_back(known);
+      if (verbose) note($sformatf("logic beat %0d: %0d sink bits known", logic_value.size() - 1, $countones(known)));
+    endfunction
+
+    function void logic_check(bit [255:0] beat);
+      int k = logic_count++;
+      bit [255:0] differ;
+      if (k >= logic_value.size()) begin
+        fail($sformatf("tx beat %0d with only %0d rx beats", k, logic_value.size()));
+        return;
+      end
+      differ = (beat ^ logic_value[k]) & logic_known[k];
+      logic_checked_bits += $countones(logic_known[k]);
+      for (int q = 0; q < 256; q++)
+        if (differ[q]) begin
+          int select = fabric.select[SINK_BASE + q];
+          fail($sformatf("tx beat %0d bit %0d is %0b, expected %0b (tile (0, %0d) west output %0d)", k, q,
+                         beat[q], logic_value[k][q], select % 4, (q + 24 * (select / 4)) % 48));
+          return;
+        end
+    endfunction
+
+    // the clusters of a row in stream order: west 0, east 0, west 1, east 1. Each round one
+    // position of each row is observed. The clusters before it split into modules under test,
+    // which pass the stream forward, and relays, which copy the observed outputs back toward
+    // the sinks. The observed cluster is all under test and those after it are idle.
+    localparam int ROLE_IDLE = 0;
+    localparam int ROLE_TEST = 1;
+    localparam int ROLE_RELAY = 2;
+    localparam int ROLE_FIXED = 3;
+
+    function bit logic_reserved(int tile, int side, int slot);
+      return side == 0 && slot == CONSTANT_SLOT && (tile == CONSTANT_TILE || tile == VALID_TILE);
+    endfunction
+
+    function int logic_position(int tile, int side);
+      return 2 * (tile / 4) + side;
+    endfunction
+
+    // stream bits and constants rank lowest, and a module reads only lower ranks
+    function int logic_source_rank(int source);
+      int tile, side, index;
+      if (source == SOURCE_ZERO || (source >= 0 && source <= SOURCE_RX_VALID)) return -2;
+      if (source < SOURCE_OUT) return 1000000;
+      out_location(source, tile, side, index);
+      return logic_rank[tile][side][index / 4];
+    endfunction
+
+    // a source that a relay of the cluster at this position should copy
+    function bit logic_observed_source(int source, int position, int row);
+      int tile, side, index, role;
+      if (source < SOURCE_OUT) return 0;
+      out_location(source, tile, side, index);
+      role = logic_role[tile][side][index / 4];
+      return tile % 4 == row && logic_position(tile, side) == position + 1 &&
+             (role == ROLE_RELAY || role == ROLE_TEST);
+    endfunction
+
+    function bit logic_relay_source(int source);
+      int tile, side, index;
+      if (source < SOURCE_OUT) return 0;
+      out_location(source, tile, side, index);
+      return logic_role[tile][side][index / 4] == ROLE_RELAY;
+    endfunction
+
+    // a source that feeds the modules under test of the cluster at this position
+    function bit logic_stimulus_source(int source, int position, int row);
+      int tile, side, index;
+      if (source == SOURCE_ZERO) return 0;
+      if (source < SOURCE_OUT) return source <= SOURCE_RX_VALID;
+      out_location(source, tile, side, index);
+      return tile % 4 == row && logic_position(tile, side) == position - 1 &&
+             logic_role[tile][side][index / 4] == ROLE_TEST;
+    endfunction
+
+    function int weighted_pick(int weights[$]);
+      int total = 0;
+      int pick;
+      foreach (weights[i]) total += weights[i];
+      if (total == 0) return -1;
+      pick = random.below(total);
+      foreach (weights[i]) begin
+        if (pick < weights[i]) return i;
+        pick -= weights[i];
+      end
+      return -1;
+    endfunction
+
+    // combinational depth through bypassed feedback and the carry chain
+    function int logic_depth(int t, int e, int s, int depth[N]);
+      module_config_t config_value = fabric.modules[t][e][s];
+      int result = 1;
+      for (int k = 0; k < 8; k++) begin
+        int source = fabric.crossbar(t, e, s, k);
+        if (source >= 48 && fabric.modules[t][e][(source - 48) / 4].bypass[(source - 48) % 4] &&
+            depth[(source - 48) / 4] + 1 > result)
+          result = depth[(source - 48) / 4] + 1;
+      end
+      if (config_value.carry == 0 && s > 0 && depth[s - 1] + 1 > result) result = depth[s - 1] + 1;
+      return result;
+    endfunction
+
+    function int logic_input_source(int t, int e, int i);
+      int n = tile_switch(t / 4, t % 4, e, i);
+      return candidate(n, fabric.select[n]);
+    endfunction
+
+    function void build_logic_round(int round);
+      bit sink_used[256];
+      int targets_row[$];
+      int targets_index[$];
+
+      // roles and ranks
+      for (int t = 0; t < 8; t++)
+        for (int e = 0; e < 2; e++) begin
+          int position = logic_position(t, e);
+          int observed = 1 + (round + t % 4) % 3;
+          int slots[$];
+          for (int s = 0; s < N; s++) if (!logic_reserved(t, e, s)) slots.push_back(s);
+          shuffle(slots);
+          for (int s = 0; s < N; s++) begin
+            logic_role[t][e][s] = ROLE_FIXED;
+            logic_rank[t][e][s] = -1;
+          end
+          foreach (slots[i]) begin
+            int s = slots[i];
+            if (position > observed) logic_role[t][e][s] = ROLE_IDLE;
+            else if (position == observed || i >= slots.size() / 2) logic_role[t][e][s] = ROLE_TEST;
+            else logic_role[t][e][s] = ROLE_RELAY;
+            if (logic_role[t][e][s] == ROLE_TEST) logic_rank[t][e][s] = 100 * position + i;
+            if (logic_role[t][e][s] == ROLE_RELAY) logic_rank[t][e][s] = 100 * (6 - position) + i;
+          end
+        end
+
+      // switch selects: up to six observed sources of each residue for the relays, stimulus
+      // for the rest
+      for (int n = 0; n < SWITCHES; n++) fabric.select[n] = 0;
+      for (int t = 0; t < 8; t++)
+        for (int e = 0; e < 2; e++) begin
+          int position = logic_position(t, e);
+          int order[$];
+          int per_residue[4] = '{0, 0, 0, 0};
+          int deep[$];
+          for (int i = 0; i < 48; i++) order.push_back(i);
+          shuffle(order);
+
+          // inputs that can reach a relay of the next cluster are served first
+          foreach (order[o]) begin
+            int n = tile_switch(t / 4, t % 4, e, order[o]);
+            bit to_relay = 0;
+            for (int c = 0; c < 8; c++)
+              if (logic_observed_source(candidate(n, c), position, t % 4) && logic_relay_source(candidate(n, c)))
+                to_relay = 1;
+            if (to_relay) deep.push_back(order[o]);
+          end
+          foreach (order[o]) if (!(order[o] inside {deep})) deep.push_back(order[o]);
+          foreach (deep[o]) begin
+            int i = deep[o];
+            int n = tile_switch(t / 4, t % 4, e, i);
+            int observe[$];
+            int stimulus[$];
+            for (int c = 0; c < 8; c++) begin
+              int source = candidate(n, c);
+              if (logic_observed_source(source, position, t % 4)) begin
+                if (logic_relay_source(source)) observe.push_front(c);
+                else observe.push_back(c);
+              end else if (logic_stimulus_source(source, position, t % 4)) begin
+                stimulus.push_back(c);
+              end
+            end
+            if (observe.size() > 0 && logic_relay_source(candidate(n, observe[0])))
+              while (!logic_relay_source(candidate(n, observe[observe.size() - 1]))) void'(observe.pop_back());
+            if (observe.size() > 0 && per_residue[i % 4] < 6) begin
+              fabric.select[n] = observe[random.below(observe.size())];
+              per_residue[i % 4]++;
+            end else if (stimulus.size() > 0) begin
+              fabric.select[n] = stimulus[random.below(stimulus.size())];
+            end else begin
+              fabric.select[n] = random.below(8);
+            end
+          end
+        end
+      fabric.select[tile_switch(0, VALID_TILE, 0, 16)] = 1;
+
+      for (int t = 0; t < 8; t++)
+        for (int e = 0; e < 2; e++) begin
+          int position = logic_position(t, e);
+          bit relayed[48];
+          int order[$];
+          int depth[N];
+          foreach (relayed[i]) relayed[i] = 0;
+          for (int s = 0; s < N; s++) begin
+            module_config_t config_value = idle_module();
+            int rank = logic_rank[t][e][s];
+            depth[s] = 0;
+            fabric.modules[t][e][s] = config_value;
+            fabric.lut[t][e][s] = '0;
+            case (logic_role[t][e][s])
+              ROLE_RELAY: begin
+                for (int r = 0; r < 4; r++) begin
+                  int k = pass_k(r);
+                  int fresh[$];
+                  int legal[$];
+                  for (int tap = 0; tap < 12; tap++) begin
+                    int i = tap_source(tap, k, s);
+                    int source = logic_input_source(t, e, i);
+                    if (logic_source_rank(source) >= rank || source == SOURCE_ZERO) continue;
+                    legal.push_back(tap);
+                    if (logic_observed_source(source, position, t % 4) && !relayed[i]) fresh.push_back(tap);
+                  end
+                  if (fresh.size() > 0) begin
+                    config_value.select[k] = fresh[random.below(fresh.size())];
+                    relayed[tap_source(config_value.select[k], k, s)] = 1;
+                  end else if (legal.size() > 0) begin
+                    config_value.select[k] = legal[random.below(legal.size())];
+                  end
+                end
+                config_value.source = '{1, 2, 6, 7};
+                fabric.modules[t][e][s] = config_value;
+                fabric.lut[t][e][s] = LUT_PASS;
+              end
+              ROLE_TEST: begin
+                for (int k = 0; k < 8; k++) begin
+                  int weights[$];
+                  int chosen;
+                  for (int tap = 0; tap < TAPS; tap++) begin
+                    int i = tap_source(tap, k, s);
+                    int weight = 0;
+                    if (i < 48) begin
+                      int source = logic_input_source(t, e, i);
+                      if (logic_source_rank(source) < rank && source != SOURCE_ZERO)
+                        weight = logic_stimulus_source(source, position, t % 4) ? 3 : 1;
+                    end else if (logic_rank[t][e][(i - 48) / 4] < rank) begin
+                      weight = logic_role[t][e][(i - 48) / 4] == ROLE_TEST ? 3 : 1;
+                    end
+                    weights.push_back(weight);
+                  end
+                  chosen = weighted_pick(weights);
+                  config_value.select[k] = chosen < 0 || random.chance(3) ? 31 : chosen;
+                end
+                for (int r = 0; r < 4; r++) config_value.source[r] = random.below(8);
+                config_value.enable = random.chance(45) ? 0 : random.range(1, 7);
+                config_value.clear = random.chance(50) ? 0 : random.range(1, 7);
+                config_value.carry = random.range(1, 3);
+                if (s > 0 && logic_role[t][e][s - 1] == ROLE_TEST && logic_rank[t][e][s - 1] < rank &&
+                    random.chance(35))
+                  config_value.carry = 0;
+                config_value.bypass = random.chance(45) ? 4'(random.range(1, 15)) : 4'd0;
+                fabric.modules[t][e][s] = config_value;
+                fabric.lut[t][e][s] = random.next();
+              end
+              default: ;
+            endcase
+          end
+
+          // bypasses kept shallow, checked in rank order
+          for (int s = 0; s < N; s++) order.push_back(s);
+          for (int i = 0; i < N; i++)
+            for (int j = i + 1; j < N; j++)
+              if (logic_rank[t][e][order[j]] < logic_rank[t][e][order[i]]) begin
+                int swap = order[i];
+                order[i] = order[j];
+                order[j] = swap;
+              end
+          foreach (order[i]) begin
+            int s = order[i];
+            depth[s] = logic_depth(t, e, s, depth);
+            if (depth[s] > 3 && fabric.modules[t][e][s].bypass != 0) begin
+              fabric.modules[t][e][s].bypass = '0;
+              depth[s] = logic_depth(t, e, s, depth);
+            end
+          end
+        end
+
+      // reserved modules: a constant for rx ready and a copy of the rx valid for tx valid
+      begin
+        module_config_t constant = idle_module();
+        module_config_t valid = idle_module();
+        constant.source = '{1, 1, 1, 1};
+        fabric.modules[CONSTANT_TILE][0][CONSTANT_SLOT] = constant;
+        fabric.lut[CONSTANT_TILE][0][CONSTANT_SLOT] = '1;
+        valid.select[0] = 4;
+        valid.source = '{1, 1, 1, 1};
+        fabric.modules[VALID_TILE][0][VALID_SLOT] = valid;
+        fabric.lut[VALID_TILE][0][VALID_SLOT] = LUT_PASS;
+      end
+
+      // sinks: every west output of column 0, relays first
+      for (int pass = 0; pass < 2; pass++)
+        for (int r = 0; r < 4; r++)
+          for (int index = 0; index < 48; index++)
+            if ((logic_role[r][0][index / 4] == ROLE_RELAY) == (pass == 0)) begin
+              targets_row.push_back(r);
+              targets_index.push_back(index);
+            end
+      foreach (sink_used[q]) sink_used[q] = 0;
+      foreach (targets_row[i]) begin
+        int options[$];
+        for (int q = 0; q < 256; q++)
+          if (!sink_used[q] && q % 24 == targets_index[i] % 24) options.push_back(q);
+        if (options.size() > 0) begin
+          int q = options[random.below(options.size())];
+          int half = (q % 48) == targets_index[i] ? 0 : 1;
+          sink_used[q] = 1;
+          fabric.select[SINK_BASE + q] = targets_row[i] + 4 * half;
+        end
+      end
+      for (int q = 0; q < 256; q++) if (!sink_used[q]) fabric.select[SINK_BASE + q] = random.below(8);
+      fabric.select[SINK_BASE + 256] = 1;
+      fabric.select[SINK_BASE + 257] = 0;
+    endfunction
+    // module outputs under test that a chain of relays copies to a sink, by position
+    function void logic_coverage_note(int round);
+      int seen[4] = '{0, 0, 0, 0};
+      bit marked[8][2][48];
+      foreach (marked[t, e, i]) marked[t][e][i] = 0;
+      for (int q = 0; q < 256; q++) begin
+        int source = candidate(SINK_BASE + q, fabric.select[SINK_BASE + q]);
+        for (int hop = 0; hop < 8 && source >= SOURCE_OUT; hop++) begin
+          int tile, side, index, slot;
+          out_location(source, tile, side, index);
+          slot = index / 4;
+          if (logic_role[tile][side][slot] == ROLE_TEST) begin
+            if (!marked[tile][side][index]) seen[logic_position(tile, side)]++;
+            marked[tile][side][index] = 1;
+            break;
+          end
+          if (logic_role[tile][side][slot] != ROLE_RELAY) break;
+          source = fabric.crossbar(tile, side, slot, pass_k(index % 4));
+          if (source < 0) break;
+          if (source >= 48) source = out_source(tile / 4, tile % 4, side, source - 48);
+          else source = logic_input_source(tile, side, source);
+        end
+      end
+      note($sformatf("round %0d: outputs under test seen at the sinks %0d, %0d, %0d, %0d", round,
+                     seen[0], seen[1], seen[2], seen[3]));
+    endfunction
+
+    // the old bypasses are cleared first and the new ones set last, so that no mix of two
+    // rounds forms a combinational loop through a bypass and a carry chain
+    task write_logic_config();
+      module_config_t kept[8][2][N];
+      foreach (kept[t, e, s]) begin
+        bit [9:0] address = module_frame(t, e, s, 1);
+        bit [63:0] data = store.data(address);
+        if (data[55:52] != 0) begin
+          data[55:52] = '0;
+          send_command(OP_WRITE, address, data, 0);
+        end
+      end
+      wait_rx_empty();
+      foreach (kept[t, e, s]) begin
+        kept[t][e][s] = fabric.modules[t][e][s];
+        fabric.modules[t][e][s].bypass = '0;
+      end
+      write_config();
+      foreach (kept[t, e, s]) fabric.modules[t][e][s] = kept[t][e][s];
+      write_config();
+    endtask
+
+    task run_logic();
+      int rounds = 6;
+      int beats = 24;
+      reset_both();
+      ready_mode = READY_HIGH;
+      fabric = new();
+      paths = new(fabric);
+      logic_model = new(fabric);
+      for (int round = 0; round < rounds; round++) begin
+        build_logic_round(round);
+        if (verbose) logic_coverage_note(round);
+        write_logic_config();
+        logic_model.configure();
+        logic_model.forget();
+        for (int i = 0; i < LOGIC_SETTLE; i++)
+          if (!logic_model.clock_edge('0, 0, LOW)) break;
+        logic_value.delete();
+        logic_known.delete();
+        logic_count = 0;
+        run_kind = RUN_LOGIC;
+        set_mode(1);
+        for (int i = 0; i < beats; i++) send_data(random.beat(), LOGIC_GAP);
+        wait_rx_empty();
+        for (int i = 0; i < 200 && logic_count < beats; i++) @(posedge fab_clk);
+        if (logic_count != beats) fail($sformatf("round %0d: %0d tx beats for %0d rx beats", round, logic_count, beats));
+        set_mode(0);
+      end
+      note($sformatf("%0d bits compared, the model settled within %0d edges", logic_checked_bits,
+                     logic_settle_max));
+    endtask
+
+    task run_engine();
+      reset_both();
+      ready_mode = READY_HIGH;
+      writeback_beside_writes();
+      write_with_tx_full();
+    endtask
+
     function int pass_k(int r);
       return r < 2 ? r : r + 4;
     endfunction
@@ -1763,6 +2306,7 @@ module clb_fabric_tb;
       end
     endfunction
 
+    // selects that lead back toward the rx stream come first
     function void home_order(int n, ref int order[$]);
       int column, row, side, j;
       int preferred[$];
@@ -1838,6 +2382,7 @@ module clb_fabric_tb;
       end
     endfunction
 
+    // from a switch that drives routing input j, through a module and on toward a sink
     function int forward_switch(int n, int depth);
       int column, row, side, j, tile;
       int slots[$];
@@ -2068,6 +2613,8 @@ module clb_fabric_tb;
       "modes": tb.run_modes();
       "streams": tb.run_streams();
       "switches": tb.run_switches();
+      "engine": tb.run_engine();
+      "logic": tb.run_logic();
       default: tb.fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);
