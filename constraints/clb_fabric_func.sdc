@@ -66,9 +66,12 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
 # test controls
 # Left free in the flow, scan_en is static and arrives with the clock.
+# Its own paths to the scan muxes and clock gates are never timed by sign-off, which holds
+# it constant in each mode, so the flow does not repair them either.
 if {$scan_free} {
   set_input_delay {*}$fabric -max 0 [get_ports scan_en]
   set_input_delay {*}$fabric -min 0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # resets

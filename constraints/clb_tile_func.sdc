@@ -63,9 +63,12 @@ set_output_delay {*}$outside -min 0 [get_ports {carry_out[*]}]
 
 # scan ports
 # Left free in the flow, scan_en is a static test control and arrives with the clock.
+# Its own paths to the scan muxes and clock gates are never timed by sign-off, which holds
+# it constant in each mode, so the flow does not repair them either.
 if {$scan_free} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 # a chain end feeds the next chain's start across the south edge, so scan_out leaves by 30%
 # and scan_in arrives by 40%

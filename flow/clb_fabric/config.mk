@@ -67,11 +67,16 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_top.tcl
+# The placement improver moved a switch register onto the edge tap of a row beside a tile
+# (DPL-0033), so the legal placement is kept as it is.
+export ENABLE_DPO = 0
 
 # clock tree
 # Timing repair waits for the constraints to be read again after the tree (post_cts.tcl). The
 # tree builder takes each tile's insertion delay from the clock tree path arcs of its view.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/repair.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5

@@ -11,7 +11,8 @@ foreach file [glob $library/asap7sc7p5t_*_LVT_${process}_nldm_*.lib* $library/as
 
 # the routed tile has its tree and its extracted wires, a placed one neither
 set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
-if {$routed} { set ::clock_tree_built 1 }
+set tree [expr {$routed || [[ord::get_db_block] findInst clkbuf_0_fab_clk] ne "NULL"}]
+if {$tree} { set ::clock_tree_built 1 }
 
 # scan_en is left free, so that the view holds the scan paths that the
 # top's shift mode times as well as the functional ones.
@@ -22,8 +23,8 @@ read_sdc $::env(VIEW_SDC)
 set_drive 0 [get_ports fab_clk]
 set_clock_latency -source 0 [all_clocks]
 
+if {$tree} { set_propagated_clock [all_clocks] }
 if {$routed} {
-  set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
