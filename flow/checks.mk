@@ -32,3 +32,17 @@ VT_SLVT_LIMIT := 32
 check-vt:
 	VT_TILE_DB=$(VT_TILE_DB) VT_TOP_DB=$(VT_TOP_DB) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
 	  openroad -exit -no_splash -threads 2 $(CHECKS_ROOT)/scripts/vt_share.tcl
+
+# clock insertion delay and skew of both levels at the slow and fast corners, from the routed
+# databases and the flow's extracted parasitics
+.PHONY: check-clocks
+check-clocks:
+	for corner in slow fast; do \
+	  CLOCK_DB=$(CHECKS_TILE_RESULTS)/6_final.odb CLOCK_SPEF=$(CHECKS_TILE_RESULTS)/6_final.spef \
+	  CLOCK_SDC=$(CHECKS_ROOT)/constraints/clb_tile_func.sdc CLOCK_CORNER=$$corner \
+	  openroad -no_splash -threads 4 -exit $(CHECKS_ROOT)/scripts/clock_report.tcl || exit 1; \
+	  CLOCK_DB=$(CHECKS_TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(CHECKS_TOP_RESULTS)/6_final.spef \
+	  CLOCK_SDC=$(CHECKS_ROOT)/constraints/clb_fabric_func.sdc CLOCK_CORNER=$$corner \
+	  CLOCK_LIBS=$(CHECKS_ROOT)/build/views/clb_tile_$$corner.lib \
+	  openroad -no_splash -threads 4 -exit $(CHECKS_ROOT)/scripts/clock_report.tcl || exit 1; \
+	done

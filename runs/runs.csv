@@ -12,3 +12,9 @@ top_place_1,clb_fabric,c7673ba,placement,-260.9,-2768,-255.4,,,6010.6,38853,prov
 tile_place_5,clb_tile,017252c,floorplan,,,,,,,,latch breakpoints; the timer's arrival search did not end in the floorplan stage (stopped after 30 min)
 tile_place_6,clb_tile,017252c+,placement,1.8,0,-0.4,,,3480.8,26075,buffer breakpoints again; same figures as run 4; flow 7 min at 8 threads; 22 carry outs untimed by loop cuts
 top_place_2,clb_fabric,396f945,placement,-102.5,-3408,-253.5,,,6049.2,39401,tile views from tile run 6; misses only at tile inputs through the view's 351 ps unbuffered clock net
+tile_route_1,clb_tile,47a7c2c+,clock tree,,,,,,,,legalisation failed (DPL-0036): clock buffers inside the slot regions
+tile_route_2,clb_tile,47a7c2c+,clock tree,0,0,14.8,,,3769,,3532 hold buffers at a 15 ps margin
+tile_route_3,clb_tile,47a7c2c+,global route,9.2,0,8.0,0,,3927.1,30309,scan_en left unbuffered from placement (40 ns slew); detailed route stopped
+tile_route_4,clb_tile,c6a242f,clock tree,-52.5,,,,,,,test_mode left free: false paths to carry_out; stopped
+tile_route_5,clb_tile,c6a242f,global route,8.8,0,7.7,0,,4023.4,30897,2358 hold buffers at an 8 ps margin
+tile_route_5,clb_tile,c6a242f,detailed route,15.2,0,2.6,0,0,4023.4,30897,21 iterations; GDS written; utilisation 58.2%

@@ -58,6 +58,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# configurable routing closes loops through a bypass or the carry chain, each cut by a breakpoint
+[[allow]]
+what = "loop"
+names = ["*u_bypass_break/u_buf", "*u_carry_break/u_buf"]
+reason = "configurable loops through a module's bypass, the crossbar and the carry chain exist only in some configurations and are cut at the timing breakpoints"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -601,8 +601,8 @@ module clb_tile_tb;
   endfunction
 
   function automatic void check_outputs();
-    if (scan_out != 4'b0000) fail($sformatf("scan_out is %b", scan_out));
-
+    // scan_out is tied low in the rtl and carries the chains in the layout, so it has no
+    // value to check outside shift
     if (port_known) begin
       if (frm_rdata != model.frm_rdata)
         fail($sformatf("frm_rdata is %h, model %h", frm_rdata, model.frm_rdata));

@@ -84,3 +84,5 @@ export SETUP_SLACK_MARGIN = 5
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# the tile's last violation took seven of its 21 iterations, so the top stops at 30
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -64,7 +64,12 @@ foreach tile [$block getInsts] {
     if {$register eq ""} { error "no switch register drives [$tile getName]/$pin" }
 
     set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    # the scan swap keeps the left edge, so the sites are sized for the wider scan twin
     set width [[$register getMaster] getWidth]
+    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [[$register getMaster] getName] -> drive vt]} {
+      set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+      if {$twin ne "NULL"} { set width [expr {max($width, [$twin getWidth])}] }
+    }
     if {$side eq "w"} {
       set x [expr {[$tile_box xMin] - $halo - $width}]
       set step -1

@@ -1,0 +1,63 @@
+Tile clock tree, routing and GDS
+================================
+
+The tile was taken from its placed database to GDS in runs tile_route_1 to tile_route_5,
+with the clock tree built by the flow's tree builder, timing repair after the constraints
+are read again (so that the port budgets count from the registers' mean arrival), global
+and detailed routing on M2 to M6 with the reserved M6 bands left open, fill and GDS.
+
+Clock tree
+----------
+
+The first tree stopped in legalisation (DPL-0036, 60 clock buffers unplaced). The tree
+builder put the frame stores' clock buffers inside the slot regions, and the legaliser keeps
+ungrouped cells out of every region. Each detailed placement after placement now first adds
+such cells to the slot that holds them (``flow/clb_tile/adopt.tcl``).
+
+``report_clock_latency`` then read 124 to 274 ps, 150 ps of skew. That spread mixes the
+corners: the minimum is the fast corner's and the maximum the slow one's. At the slow corner
+alone the mean arrivals (early and late averaged) lay between 200 and 260 ps, with gated and
+ungated registers at 234 and 245 ps on average, so no balancing step was added.
+
+Hold repair after the tree added 3,532 buffers at a hold margin of 15 ps, almost all on the
+scan chains' hops, where the SI hold time and the 8 ps uncertainty leave no slack at all.
+The margin was lowered to 8 ps, which covers the 4 to 6 ps by which flat timing reads hold
+inside a block worse than the block alone, and 2,358 hold buffers remain (run tile_route_5).
+
+Scan enable
+-----------
+
+Sign-off holds ``scan_en`` by case analysis, so the flow would never repair the chains'
+shift paths. The flow's constraints leave it free (``CLB_SCAN_FREE``), which first also left
+``test_mode`` free and timed false paths from it through the LUTs to ``carry_out`` at -567 ps.
+``test_mode`` is held again, and the paths from ``scan_en`` to the scan muxes and clock gates
+are not timed in the flow. Placement was redone, because the placed database had been built
+with ``scan_en`` constant, and its 3,800 SE pins hung on one unbuffered port buffer
+(40 ns slew at global route).
+
+Results
+-------
+
+=====================  ==================  ======================
+Stage                  Setup WNS / hold    Cells, area
+=====================  ==================  ======================
+after the tree         0.0 / +7.7 ps       2,358 hold buffers
+global route           +8.8 / +7.7 ps      30,897, 4,023 um2, no overflow
+detailed route         0 violations        after 21 iterations, 172 mm of wire
+final (flow report)    +15.2 / +2.6 ps     utilisation 58.2%
+sign-off, SS and FF    +11.2 / +4.9 ps     signoff run clb_tile_1
+=====================  ==================  ======================
+
+Detailed routing started with 16,555 violations and took 21 iterations, the last seven
+on one short between two nets of a crossbar input multiplexer in slot 2 of cluster 1. The
+run took about 45 minutes at 8 threads. Global route used 51% of M2 and 45% of M3.
+
+Sign-off (run clb_tile_1) passed slack, clocks, electrical, corners, parasitics, routing,
+drc, lvs, grid, placement, crossings, rtl, coverage and mutants. It failed gatesim, power
+and ir because the tile bench still required ``scan_out`` to be zero, as it is in the RTL,
+while the layout connects the chains; the check was taken out of the bench. structure
+failed on the configurable loops, which are now listed under ``[[allow]]`` with the
+breakpoints that cut them. equiv reports 96 routing outputs as different from the
+synthesised netlist, while rtl, which compares the same layout netlist with the RTL, passes.
+The routing outputs lie on the configurable loops. The cause was not found, and the item
+stays open.
