@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_OUT := build/signoff
 
 .PHONY: coverage coverage-selftest ci-steps help model model-broken bench bench-tile bench-top function-tile function-top \
-	early-tile early-top ci signoff signoff-tile signoff-top
+	early-tile early-top ci signoff signoff-tile signoff-top signoff-scripts flat-timing-final
 
 help:
 	@echo "targets: model bench tile-synth tile-floorplan tile-place top-synth top-floorplan top-place"
@@ -64,13 +64,36 @@ ci:
 	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 # every level from a clean checkout, then the command and the project's own scripts
-signoff: signoff-tile signoff-top
+signoff: signoff-tile signoff-top signoff-scripts
 
 signoff-tile:
+	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-back tile-views
 	signoff run signoff/clb_tile.toml -j 8 --out $(SIGNOFF_OUT)/clb_tile
 
 signoff-top: signoff-tile
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-back
 	signoff run signoff/clb_fabric.toml -j 8 --out $(SIGNOFF_OUT)/clb_fabric
+
+TILE_DONE := build/tile/results/asap7/clb_tile/base
+TOP_DONE := build/top/results/asap7/clb_fabric/base
+
+signoff-scripts:
+	$(MAKE) --no-print-directory check-scan-tile SCAN_TILE=$(TILE_DONE)/6_final.odb
+	$(MAKE) --no-print-directory check-scan-top SCAN_TILE=$(TILE_DONE)/6_final.odb SCAN_TOP=$(TOP_DONE)/6_final.odb
+	$(MAKE) --no-print-directory check-vt check-clocks check-fourstate
+	$(MAKE) --no-print-directory flat-timing-final
+	$(MAKE) --no-print-directory views
+
+# both levels' final netlists flat, each instance with the tile's extracted parasitics
+flat-timing-final:
+	mkdir -p build/top/flat
+	for mode in func shift; do \
+	  FLAT_MODE=$$mode FLAT_CLOCK_TREE_BUILT=1 \
+	  FLAT_TOP_NETLIST=$(TOP_DONE)/6_final.v FLAT_TOP_SPEF=$(TOP_DONE)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(TILE_DONE)/6_final.v FLAT_TILE_SPEF=$(TILE_DONE)/6_final.spef \
+	  FLAT_REPORT=build/top/flat/flat_timing_final_$$mode.txt \
+	  sta -no_splash -threads 8 -exit scripts/flat_timing.tcl || exit 1; \
+	done
 
 # hand-off views of both levels, from the final databases
 HANDOFF := build/handoff

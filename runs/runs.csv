@@ -18,3 +18,8 @@ tile_route_3,clb_tile,47a7c2c+,global route,9.2,0,8.0,0,,3927.1,30309,scan_en le
 tile_route_4,clb_tile,c6a242f,clock tree,-52.5,,,,,,,test_mode left free: false paths to carry_out; stopped
 tile_route_5,clb_tile,c6a242f,global route,8.8,0,7.7,0,,4023.4,30897,2358 hold buffers at an 8 ps margin
 tile_route_5,clb_tile,c6a242f,detailed route,15.2,0,2.6,0,0,4023.4,30897,21 iterations; GDS written; utilisation 58.2%
+top_route_3,clb_fabric,c6a242f,clock tree,-354.6,,-227.1,,,,,provisional tile views from the tile's global route; hold repair stopped at RSZ-0060; 200 to 260 ps spread among top registers
+top_route_4,clb_fabric,bcb301f,clock tree,-150.6,-504.6,-132.2,,,,,6045 hold buffers with HB cells; tx output clock gate enable misses by 150 ps (called for f7f5c88)
+top_route_6,clb_fabric,f7f5c88,placement,,,,,,,,DPL-0033: switch register on an edge tap
+top_route_8,clb_fabric,1e0dade,clock tree,-117.6,-6293,-123.3,,,,,15511 hold buffers; global route overflowed over the tiles; stopped
+top_route_9,clb_fabric,1e0dade+,clock tree,-72.4,-5256,-253.2,,,,,setup repair alone; global route overflowed over the tiles; stopped

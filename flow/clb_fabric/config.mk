@@ -84,5 +84,9 @@ export SETUP_SLACK_MARGIN = 5
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# the tile's last violation took seven of its 21 iterations, so the top stops at 30
-export DETAILED_ROUTE_END_ITERATION = 30
+# Global routing overflows over the tiles, where only M7 and the reserved M6 tracks cross
+# (runs/top_route.rst). Until the floorplan gives the top more room there, the routes are
+# kept with their overflow and detailed routing stops after ten iterations, so that every
+# stage after it runs and the violations are counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10

@@ -1,0 +1,60 @@
+Top clock tree and routing
+==========================
+
+The top was built again from synthesis with the routed tile's views (clock tree path 196
+to 234 ps at SS, 118 to 144 ps at FF), then taken through its clock tree, routing and GDS.
+The tree builder balances the tiles' clock pins, through their views' insertion delay,
+against the top's registers. That part works: the tile pins arrive at about 360 ps and the
+top's registers at about 600 ps on average at SS, so the tiles' own registers (pin plus
+216 ps) and the top's share one mean arrival.
+
+Skew among the top's registers
+------------------------------
+
+The top's registers themselves spread widely. At the slow corner, with early and late
+arrivals averaged, the trial tree (top run 3, provisional tile views) put them between 520
+and 750 ps:
+
+==================  =======  ========  ========  ========
+Group               Flops    Min, ps   Mean, ps  Max, ps
+==================  =======  ========  ========  ========
+u_stream_tx         1,804    519       590       679
+u_stream_rx         1,032    535       589       707
+u_sinks             1,192    564       631       736
+u_switch_0 to _7    456-528  555-562   607-669   683-754
+u_engine            251      589       619       672
+==================  =======  ========  ========  ========
+
+Single leaves behind long clock wires took up to 186 ps for their last stage, and the
+ungated registers' tree sits behind a string of seven delay buffers that the builder sized
+against the clock gates and the tiles. Sink clustering of 10 to 20 sinks, a buffer distance
+of 30 to 40 um and level balancing all left the spread between 190 and 260 ps. Taking two
+of the delay buffers out moved the ungated mean to the gated one without changing the
+worst hold slack (-226 ps), so the spread lies inside the groups, not between them.
+
+Hold on that tree failed at 8,586 endpoints before repair (-307 ns in all), 4,972 of them
+scan-in pins of chain hops and 3,073 functional D pins. Repair with the default buffer cap
+stopped at RSZ-0060; with the cap raised and the HB delay cells allowed it inserted 15,511
+hold buffers (top run 8), left -123 ps, and global routing then overflowed over the tiles,
+where only the reserved M6 tracks cross. That run was stopped.
+
+The top's timing repair now works on setup alone, and hold at the top stays open until the
+tree is rebuilt. The candidates are a trunk from the centre of the die with the clock gates
+placed beside their registers, and scan chains re-stitched by clock leaf after the tree.
+
+Clock gate enable
+-----------------
+
+The tx output register's clock gate sat on the tree that is balanced to the tiles' pins,
+about 250 ps ahead of its registers, and its enable follows ``tx_ready`` within the cycle.
+Its gating check missed by 150 ps after the tree (top run 4). The register now loads through
+its D inputs (commit f7f5c88). The other clock gates' enables come from registers.
+
+Placement
+---------
+
+Detailed placement stopped at DPL-0033 with a switch register over the edge tap of a row
+beside tile 1 (top run 6). The switch registers are fixed beside their tile pins before
+placement, at the width of the plain flop, and the scan swap keeps the left edge, so the
+wider scan twin reached into the tap. The registers now get the sites of their scan twin.
+The placement improver is off for the top as well.

@@ -8,26 +8,32 @@ two 256-bit SoC streams. Each tile has two clusters of 12 logic modules (fractur
 two full adders on a carry chain, four registers) behind one-hot crossbars, configured by
 48 frames of 64 data and 8 check bits.
 
-![placed tile](runs/clb_tile_placed.png)
+![routed tile](runs/clb_tile_routed.png)
 
-The design is **not signed off**. It has been taken through placement at both levels; the
-clock trees, routing, GDS and the full `signoff run` are the next work.
+The design is **not signed off**. Both levels have been through the full flow once: the tile
+to GDS with `signoff run` in full (run clb_tile_2: SIGNOFF FAIL on equiv alone, with the
+timer's loop cuts open), the top through its clock tree and routing (runs/top_route.rst).
+Every open item is listed in `signoff/pending` with its figure. RTL freeze is declared in
+runs/rtl_freeze.rst.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, tile placement (SS, 5% OCV, ideal clock) | 1.176 ns, WNS within about -59 ps | WNS +1.8 ps, TNS 0; 22 carry outs and other loop-cut arcs untimed (open) | tile_place_6 |
-| Fabric clock, top placement | 1.176 ns | WNS -102.5 ps, only at tile inputs where the tile view has no clock tree yet (runs/top_place.rst) | top_place_2 |
-| Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` (signoff bench, bench_frame_cycles) |
-| Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` (bench_scrub_cycles) |
-| Tile size | N chosen for about 25,000 cells | 25,596 cells at N = 12 | `make tile-synth` (runs/tile_size.rst) |
-| Top size | about 14,000 cells of its own | 34,831 cells, 2.5 times the estimate (open) | `make top-synth` (runs/top_synth.rst) |
-| Tile utilisation | 52% | 50.3% at placement, 85.32 um square | tile_place_6 |
-| SLVT share | at most 32% of cells | tile 22.0%, top 3.5%, fabric 19.1% at placement | `make check-vt` on the placed databases (runs/checks.rst) |
-| Static IR drop | 3% at 1.25 times peak in every instance | not measured | needs routed grid |
-| Hold, both modes, SS and FF | met | not measured | needs clock tree |
-| Sign-off | SIGNOFF PASS at both levels | not run in full | `make signoff` |
+| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +11.2 ps (SS), hold +4.9 ps (FF), both modes | signoff clb_tile_2 |
+| Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
+| Fabric clock, top | 1.176 ns | see runs/top_route.rst; the top's tree spreads its registers over about 200 ps (open) | top_route_8 |
+| Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
+| Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
+| Tile size | N chosen for about 25,000 cells | 25,621 cells synthesised at N = 12, 29,816 placed with scan, tree and hold buffers | signoff clb_tile_2 |
+| Top size | about 14,000 cells of its own | 34,831 synthesised, 2.5 times the estimate (open) | `make top-synth` (runs/top_synth.rst) |
+| Tile utilisation | 52% at placement | 50.3% placed, 58.2% routed, 85.32 um square | tile_place_6, signoff clb_tile_2 |
+| SLVT share | at most 32% of cells | tile 19.8%, top 3.6%, fabric 17.5% | `make check-vt` (routed tile, placed top) |
+| Static IR drop, tile | 0.5% of the 3% budget | 0.254% (1.78 mV) at the workload's power, 7.41 mW | signoff clb_tile_2 |
+| Static IR drop, fabric | 3% at 1.25 times peak in every instance | see runs/top_route.rst | |
+| Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
+| Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, fabric function check |
+| Sign-off | SIGNOFF PASS at both levels | tile FAIL (equiv), top not passed | `make signoff` |
 
 ## Layout of the repository
 
@@ -57,9 +63,16 @@ KLayout and rumur (for `make model`). The project's sign-off is the installed co
     make function-tile    # signoff: lock, design, bench, mutants of the tile
     make function-top     # the same for the fabric
     make tile-place       # tile synthesis, floorplan and placement
+    make tile-back        # tile clock tree, routing, final database and GDS
+    make tile-views       # tile abstract and timing views, one corner a session
     make top-place        # top synthesis, floorplan and placement
+    make top-back         # top clock tree, routing, final database and GDS
+    make coverage         # line and branch coverage of the RTL by every bench run
+    make views            # hand-off views of both levels
     make model            # Murphi models of the frame engine
     make signoff          # every level, then the sign-off command
 
-CI runs `.ci/run`: both levels' function checks, the tile flow through placement, the
-floorplan check, and `signoff run --early` on both levels.
+CI runs `.ci/run`: both levels' function checks, the coverage measurement and its
+self-test, the tile flow through placement, the floorplan and scan checks, the tile views,
+top synthesis, the four-state check and `signoff run --early` on both levels. Routing is
+outside CI, since the tile alone takes about 50 minutes to GDS.
