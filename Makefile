@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_OUT := build/signoff
 
 .PHONY: coverage coverage-selftest ci-steps help model model-broken bench bench-tile bench-top function-tile function-top \
-	early-tile early-top ci signoff signoff-tile signoff-top signoff-scripts flat-timing-final
+	early-tile early-top ci signoff signoff-tile signoff-top signoff-scripts flat-timing-final tile-signoff
 
 help:
 	@echo "targets: model bench tile-synth tile-floorplan tile-place top-synth top-floorplan top-place"
@@ -55,7 +55,7 @@ early-top:
 
 # the steps of .ci/run, in order
 CI_STEPS := function-tile function-top coverage-selftest coverage tile-synth tile-floorplan tile-place tile-check check-scan-tile \
-	early-tile tile-views top-synth check-fourstate early-top
+	early-tile tile-back tile-views tile-signoff top-synth check-fourstate early-top
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -67,7 +67,10 @@ ci:
 signoff: signoff-tile signoff-top signoff-scripts
 
 signoff-tile:
-	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-back tile-views
+	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-back tile-views tile-signoff
+
+# the sign-off command alone, on the tile as built
+tile-signoff:
 	signoff run signoff/clb_tile.toml -j 8 --out $(SIGNOFF_OUT)/clb_tile
 
 signoff-top: signoff-tile
