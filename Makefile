@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_OUT := build/signoff
 
 .PHONY: coverage coverage-selftest ci-steps help model model-broken bench bench-tile bench-top function-tile function-top \
-	early-tile early-top ci signoff signoff-tile signoff-top signoff-scripts flat-timing-final tile-signoff
+	early-tile early-top ci signoff signoff-tile signoff-top signoff-scripts flat-timing-final tile-signoff tile-signoff-ci
 
 help:
 	@echo "targets: model bench tile-synth tile-floorplan tile-place top-synth top-floorplan top-place"
@@ -55,7 +55,7 @@ early-top:
 
 # the steps of .ci/run, in order
 CI_STEPS := function-tile function-top coverage-selftest coverage tile-synth tile-floorplan tile-place tile-check check-scan-tile \
-	early-tile tile-back tile-views tile-signoff top-synth check-fourstate early-top
+	early-tile tile-back tile-views tile-signoff-ci top-synth check-fourstate early-top
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -72,6 +72,15 @@ signoff-tile:
 # the sign-off command alone, on the tile as built
 tile-signoff:
 	signoff run signoff/clb_tile.toml -j 8 --out $(SIGNOFF_OUT)/clb_tile
+
+# in CI every check but record, whose figures come from the recorded run of make signoff
+TILE_CI_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen
+TILE_CI_CHECKS := $(TILE_CI_CHECKS),placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners
+TILE_CI_CHECKS := $(TILE_CI_CHECKS),parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+TILE_CI_CHECKS := $(TILE_CI_CHECKS),rebuilt,levels,goals,faults
+
+tile-signoff-ci:
+	signoff run signoff/clb_tile.toml --only $(TILE_CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/clb_tile_ci
 
 signoff-top: signoff-tile
 	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-back
