@@ -180,3 +180,34 @@ No final database exists yet, so ``check-vt`` has run only on the placed databas
 default inputs are the final ones, and until they exist it fails with a missing input. The
 scan check has run on placed netlists only, not on the netlists after clock tree synthesis
 and routing, whose buffers it traces through but which it has not yet seen.
+
+First full pass
+---------------
+
+The checks were run again on the routed tile and on the top after its clock tree (the top
+has no routed database yet).
+
+=====================  ===================================================================
+Check                  Result
+=====================  ===================================================================
+check-scan-tile        SCAN PASS on the routed tile (``6_final.odb``)
+check-vt               tile 19.8%, top 3.6% (after placement), fabric 17.5%, VT PASS
+clock report, tile     SS: 3,728 sinks, 206.8 to 224.4 ps, mean 216.3, skew 17.6 ps; FF:
+                       122.9 to 140.4 ps, mean 130.6, skew 17.5 ps; 544 tree buffers
+IR, top after tree     top grid 0.746% at peak (VSS), 0.932% at 1.25 times peak; worst
+                       instance u_tile_4, 1.000% at peak and 1.250% at 1.25 times peak with
+                       the tile's own 0.254%; top cells at default activity, tiles at
+                       7.41 mW each (the tile's workload power); the top not yet routed
+flat timing            top after its tree with estimated wires, tiles routed with their
+                       extracted wires: func SS setup +58.3 ps, hold -290.8 ps; FF setup
+                       +438.9 ps, hold -185.7 ps across the boundary
+=====================  ===================================================================
+
+The clock report (``scripts/clock_report.tcl``, ``make check-clocks``) reads the routed
+database with its parasitics at one corner, takes each register's arrival as the mean of its
+early and late arrivals, and fails on a database without tree buffers. It was seen to fail
+on the tile's placed database. The IR figures come from ``scripts/ir_report.tcl`` with
+``IR_DB`` set to the top's ``4_cts.odb``, ``IR_TILE_MW=7.41`` and ``IR_TILE_DROP_PCT=0.254``
+from the tile's sign-off run clb_tile_2. An early sign-off run on the same database
+(``--early``) passed constrained, exceptions, sdc and placement. The flat timing used the top's netlist and
+placement estimate written from the same database (``flat_views.tcl``).

@@ -58,3 +58,21 @@ beside tile 1 (top run 6). The switch registers are fixed beside their tile pins
 placement, at the width of the plain flop, and the scan swap keeps the left edge, so the
 wider scan twin reached into the tap. The registers now get the sites of their scan twin.
 The placement improver is off for the top as well.
+
+Global routing
+--------------
+
+With hold left to a later tree, global routing still overflowed (top runs 9 and 10). In
+run 8 the congestion report listed more than 20,000 overflowing cells (it stops at 20,000),
+17,952 of them over the tiles, 410 on their edges and 1,638 in the channels and strips, in
+both directions alike. Over a tile the top has only M7 upright and the reserved third of M6
+across, and the tiles' M7 straps take part of M7. Run 10 kept the overflow
+(``-allow_congestion``) but the router went on relaxing the clock nets' non-default rule
+and repeating its extra iterations for more than 20 minutes, and was stopped. The top was
+not detail-routed in this pass, so it has no GDS and no full sign-off run yet.
+
+The demand over the tiles comes from the top's own nets that cross a tile: the streams'
+256-bit paths between the west strip and the switches of column 1, the frame bus along the
+horizontal channels and the sinks' fan-in. The next pass needs either wider channels than
+the 7.56 to 7.99 um used now (the specification allows 10 um), fewer top nets across the
+tiles (stream registers split between the two strips), or more of M6 left to the top.

@@ -10,9 +10,10 @@ two full adders on a carry chain, four registers) behind one-hot crossbars, conf
 
 ![routed tile](runs/clb_tile_routed.png)
 
-The design is **not signed off**. Both levels have been through the full flow once: the tile
-to GDS with `signoff run` in full (run clb_tile_2: SIGNOFF FAIL on equiv alone, with the
-timer's loop cuts open), the top through its clock tree and routing (runs/top_route.rst).
+The design is **not signed off**. The tile has been through the full flow to GDS and
+`signoff run` in full (run clb_tile_2: SIGNOFF FAIL on equiv alone, with the timer's loop
+cuts open). The top has its clock tree, but its global routing overflows over the tiles, so
+it has no GDS and no full sign-off run yet (runs/top_route.rst).
 Every open item is listed in `signoff/pending` with its figure. RTL freeze is declared in
 runs/rtl_freeze.rst.
 
@@ -22,7 +23,8 @@ runs/rtl_freeze.rst.
 |---|---|---|---|
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +11.2 ps (SS), hold +4.9 ps (FF), both modes | signoff clb_tile_2 |
 | Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
-| Fabric clock, top | 1.176 ns | see runs/top_route.rst; the top's tree spreads its registers over about 200 ps (open) | top_route_8 |
+| Fabric clock, top, after its tree | 1.176 ns | setup -72.4 ps, hold -253 ps (setup repair only); the tree spreads the top's registers over 200 to 260 ps (open) | top_route_9 |
+| Top routing | no overflow, then GDS | global route overflows in more than 20,000 cells, 90% over the tiles; not routed (open) | top_route_10 |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | N chosen for about 25,000 cells | 25,621 cells synthesised at N = 12, 29,816 placed with scan, tree and hold buffers | signoff clb_tile_2 |
@@ -30,7 +32,7 @@ runs/rtl_freeze.rst.
 | Tile utilisation | 52% at placement | 50.3% placed, 58.2% routed, 85.32 um square | tile_place_6, signoff clb_tile_2 |
 | SLVT share | at most 32% of cells | tile 19.8%, top 3.6%, fabric 17.5% | `make check-vt` (routed tile, placed top) |
 | Static IR drop, tile | 0.5% of the 3% budget | 0.254% (1.78 mV) at the workload's power, 7.41 mW | signoff clb_tile_2 |
-| Static IR drop, fabric | 3% at 1.25 times peak in every instance | see runs/top_route.rst | |
+| Static IR drop, fabric | 3% at 1.25 times peak in every instance | worst u_tile_4: 1.000% at peak, 1.250% at 1.25 times peak, top grid after its tree, top cells at default activity | `scripts/ir_report.tcl` (runs/checks.rst) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, fabric function check |
 | Sign-off | SIGNOFF PASS at both levels | tile FAIL (equiv), top not passed | `make signoff` |
