@@ -176,10 +176,10 @@ The first lines of each failure, in the order of the table::
 Not yet run
 -----------
 
-No final database exists yet, so ``check-vt`` has run only on the placed databases. Its
-default inputs are the final ones, and until they exist it fails with a missing input. The
-scan check has run on placed netlists only, not on the netlists after clock tree synthesis
-and routing, whose buffers it traces through but which it has not yet seen.
+The top has no routed database, so ``check-vt`` counts the top after placement, the scan
+check has run on the top after its tree (``4_cts.odb``, with the routed tile: SCAN PASS)
+but not after routing, and ``make check-clocks`` stops after the tile, since it needs the
+top's ``6_final.odb``.
 
 First full pass
 ---------------
