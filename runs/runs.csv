@@ -24,3 +24,4 @@ top_route_6,clb_fabric,f7f5c88,placement,,,,,,,,DPL-0033: switch register on an 
 top_route_8,clb_fabric,1e0dade,clock tree,-117.6,-6293,-123.3,,,,,15511 hold buffers; global route overflowed over the tiles; stopped
 top_route_9,clb_fabric,1e0dade+,clock tree,-72.4,-5256,-253.2,,,,,setup repair alone; global route overflowed over the tiles; stopped
 top_route_10,clb_fabric,4a9fe35,global route,,,,>20000 cells,,,,overflow kept; router repeated extra iterations for over 20 minutes; stopped before detailed route
+top_place_3,clb_fabric,1e0dade,placement,-68.5,,0.8,,,,39465,routed tile views; worst tx_ready to the tx output register's 256 D inputs (load enable within the cycle)

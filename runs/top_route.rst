@@ -71,8 +71,40 @@ across, and the tiles' M7 straps take part of M7. Run 10 kept the overflow
 and repeating its extra iterations for more than 20 minutes, and was stopped. The top was
 not detail-routed in this pass, so it has no GDS and no full sign-off run yet.
 
-The demand over the tiles comes from the top's own nets that cross a tile: the streams'
+A single global route pass on the tree database with no congestion iterations shows where
+the demand lies (overflow in track units)::
+
+    Layer   Resource   Demand    Usage    Overflow
+    M2        493748   224827   45.53%      19554
+    M3        638000   380901   59.70%      18963
+    M4        497616   172339   34.63%       9716
+    M5        463043   239215   51.66%       8821
+    M6        459746   191823   41.72%      13284
+    M7        631684   495399   78.43%     223280
+    Total    3183837  1704504   53.54%     293618
+
+Three quarters of the overflow is on M7, the only upright layer over a tile. The demand over the tiles comes from the top's own nets that cross a tile: the streams'
 256-bit paths between the west strip and the switches of column 1, the frame bus along the
 horizontal channels and the sinks' fan-in. The next pass needs either wider channels than
 the 7.56 to 7.99 um used now (the specification allows 10 um), fewer top nets across the
 tiles (stream registers split between the two strips), or more of M6 left to the top.
+
+Placement with the routed tile's views
+--------------------------------------
+
+Placed again with the routed tile's views (top_place_3), the top misses setup by 68.5 ps
+with ideal clocks, against the -59 ps allowed at placement. Every miss is on the path from
+``tx_ready``, which arrives at 45% of the period, through the load enable to the 256 D
+inputs of the tx output register, spread along the west strip::
+
+    530.00  530.00 ^ input external delay
+     89.52  655.99 ^ place14133/Y (BUFx10_ASAP7_75t_L)
+    102.05  962.52 v place10040/Y (BUFx10_ASAP7_75t_L)
+    109.10 1071.62 v place10032/Y (BUFx3_ASAP7_75t_L)
+            1186.51   data arrival time
+            -68.51   slack (VIOLATED)
+
+Before f7f5c88 the same enable went to one clock gate, whose check failed once the tree
+existed. The fix belongs in the tx unit: ``tx_ready`` should reach only a few control
+registers, with a skid register in front of the output so that the data registers load
+from registered enables.
