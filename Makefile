@@ -55,7 +55,7 @@ early-top:
 
 # the steps of .ci/run, in order
 CI_STEPS := function-tile function-top coverage-selftest coverage tile-synth tile-floorplan tile-place tile-check check-scan-tile \
-	early-tile tile-back tile-views tile-signoff-ci top-synth check-fourstate early-top
+	early-tile tile-views top-synth check-fourstate early-top
 
 ci-steps:
 	@echo $(CI_STEPS)

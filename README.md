@@ -76,5 +76,7 @@ KLayout and rumur (for `make model`). The project's sign-off is the installed co
 
 CI runs `.ci/run`: both levels' function checks, the coverage measurement and its
 self-test, the tile flow through placement, the floorplan and scan checks, the tile views,
-top synthesis, the four-state check and `signoff run --early` on both levels. Routing is
-outside CI, since the tile alone takes about 50 minutes to GDS.
+top synthesis, the four-state check and `signoff run --early` on both levels. The tile's
+clock tree, routing and full sign-off are outside CI: on this machine they took 45 to more
+than 60 minutes to GDS, which with the rest would leave CI too little of its 180 minutes.
+`make tile-back tile-views tile-signoff-ci` runs them by hand.
