@@ -45,8 +45,10 @@ Configuration tool
 Two kinds of path are left untimed by sign-off, because they exist only in some
 configurations: a module output taken through its bypass, and the carry chain from one
 module to the next. A configuration that uses them must fit their delays into the cycle
-itself. The delays per hop are measured on the routed tile and listed here once the
-tile is routed.
+itself. The delays per hop are to be measured on the routed tile. They are not listed yet,
+because the timer still cuts the tile's configurable loops at arcs of its own choosing,
+some of them on exactly these paths, so a hop reported today could leave part of its delay
+out.
 
 The fabric-side stream protocol has a ready latency of 3 cycles in both directions. A
 consumer must accept every rx beat that arrives up to 3 edges after its ready register
