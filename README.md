@@ -15,7 +15,8 @@ The design is **not signed off**. The tile has been through the full flow to GDS
 cuts open). The top has its clock tree, but its global routing overflows over the tiles, so
 it has no GDS and no full sign-off run yet (runs/top_route.rst).
 Every open item is listed in `signoff/pending` with its figure. RTL freeze is declared in
-runs/rtl_freeze.rst.
+runs/rtl_freeze.rst at commit f7f5c88. The tile figures below come from its flow at c6a242f
+and its sign-off run at 1e0dade, the top's from its runs at 1e0dade to b6ea426.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ runs/rtl_freeze.rst.
 | Static IR drop, tile | 0.5% of the 3% budget | 0.254% (1.78 mV) at the workload's power, 7.41 mW | signoff clb_tile_2 |
 | Static IR drop, fabric | 3% at 1.25 times peak in every instance | worst u_tile_4: 1.000% at peak, 1.250% at 1.25 times peak, top grid after its tree, top cells at default activity | `scripts/ir_report.tcl` (runs/checks.rst) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
-| Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, fabric function check |
+| Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
 | Sign-off | SIGNOFF PASS at both levels | tile FAIL (equiv), top not passed | `make signoff` |
 
 ## Layout of the repository
