@@ -61,3 +61,10 @@ breakpoints that cut them. equiv reports 96 routing outputs as different from th
 synthesised netlist, while rtl, which compares the same layout netlist with the RTL, passes.
 The routing outputs lie on the configurable loops. The cause was not found, and the item
 stays open.
+
+The flow's constraints changed after run tile_route_5: the flow no longer times the paths
+from ``scan_en`` (commit bcb301f), which sign-off never times. A rebuild from a clean clone
+at 1375769 started detailed routing with 16,494 violations instead of 16,555, so its
+database differs slightly from the one signed off here. That rebuild was stopped in its
+sixth routing iteration, after more than 50 minutes on a shared machine, and its figures
+were not used.
