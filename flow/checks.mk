@@ -4,7 +4,7 @@ CHECKS_WORK := $(CHECKS_ROOT)/build/checks
 CHECKS_TILE_RESULTS := $(CHECKS_ROOT)/build/tile/results/asap7/clb_tile/base
 CHECKS_TOP_RESULTS := $(CHECKS_ROOT)/build/top/results/asap7/clb_fabric/base
 
-.PHONY: check-fourstate check-scan-tile check-scan-top check-vt
+.PHONY: check-fourstate check-scan-tile check-scan-top check-vt check-equiv-tile
 
 # four-state reset, on the synthesised top with every tile inside
 # FOURSTATE_TILE may also list the tile RTL, package first.
@@ -32,6 +32,13 @@ VT_SLVT_LIMIT := 32
 check-vt:
 	VT_TILE_DB=$(VT_TILE_DB) VT_TOP_DB=$(VT_TOP_DB) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
 	  openroad -exit -no_splash -threads 2 $(CHECKS_ROOT)/scripts/vt_share.tcl
+
+# routed tile against its synthesised netlist, with the loops cut at the breakpoints
+EQUIV_SYNTH ?= $(CHECKS_TILE_RESULTS)/1_2_yosys.v
+EQUIV_FINAL ?= $(CHECKS_TILE_RESULTS)/6_final.v
+
+check-equiv-tile:
+	$(CHECKS_ROOT)/scripts/loop_equiv/run.sh $(CHECKS_WORK)/loop_equiv $(EQUIV_SYNTH) $(EQUIV_FINAL)
 
 # clock insertion delay and skew of both levels at the slow and fast corners, from the routed
 # databases and the flow's extracted parasitics

@@ -19,6 +19,8 @@ check-scan-top     ``SCAN_TOP``, top ``3_place.odb``, and        openroad, yosys
                    ``SCAN_TILE``
 check-vt           ``VT_TILE_DB``, tile ``6_final.odb``          openroad
                    ``VT_TOP_DB``, top ``6_final.odb``
+check-equiv-tile   ``EQUIV_SYNTH``, tile ``1_2_yosys.v``         yosys, yosys-abc, python3
+                   ``EQUIV_FINAL``, tile ``6_final.v``
 =================  ============================================  ================================
 
 ``SCAN_TILE`` and ``SCAN_TOP`` take either a placed netlist or a placed database, from
@@ -94,6 +96,30 @@ the top's own cells plus eight times the tile's, and the top must hold exactly e
 ``clb_tile`` instances. The check fails when SLVT exceeds 32% of the fabric total. The
 shares of each level are reported beside it.
 
+Equivalence across the loops
+----------------------------
+
+``scripts/loop_equiv/run.sh`` stands in for the output item of sign-off's ``equiv`` on the
+tile, and ends with ``EQUIV PASS`` or ``EQUIV FAIL``. yosys flattens both netlists and
+``frame.py`` writes each as a combinational frame. Every flop, clock gate and breakpoint
+buffer (``*u_bypass_break/u_buf``, ``*u_carry_break/u_buf``) is cut by instance name. Its
+output becomes an input shared by both frames, and its next state, enable or buffer input
+becomes a compare point, beside every output port except ``scan_out``. ``scan_en`` is held
+at 0. Cell functions come from the kit's TT Liberty.
+
+The check fails when a flop, clock gate, breakpoint or port is in one netlist only, when a
+pin is unconnected or an undriven net is read, when a loop is left uncut (yosys ``check
+-assert``), and when ABC leaves any compare point unproved. Clocks, resets and scan shift
+are not compared here. Sign-off's ``equiv`` still judges the first two and
+``check-scan-tile`` the third.
+
+Sign-off cuts the loops at nets whose drivers are named alike in both netlists, and reads an
+output port from its driver even where the port's net is such a cut. In the synthesised tile
+each routing output port is a net of a loop, while the routed tile reaches it through
+repeaters and a port buffer, so sign-off reports all 96 routing outputs as different (run
+clb_tile_2). Cut by instance alone, each port lies on the same side of the cut in both
+frames.
+
 Results
 -------
 
@@ -115,6 +141,9 @@ check-scan-top     top and tile ``3_place.odb`` (defaults)         pass, 8,990 t
                                                                    inverted), chain 8 of 134 stages
 check-scan-top     top ``3_3_place_gp.odb``, tile ``3_place.odb``  pass, same chains                            2 min 35 s
 check-vt           tile and top ``3_place.odb``                    pass, 19.1% SLVT of 248,605 cells            1 s
+check-equiv-tile   tile ``1_2_yosys.v`` and ``6_final.v``          pass, 4,091 of 4,091 points: 170 outputs,    30 s
+                   (defaults, run tile_route_5)                    3,728 flops, 73 clock gates, 120
+                                                                   breakpoints
 =================  ==============================================  ===========================================  ==========
 
 The SLVT shares at placement:
@@ -158,6 +187,8 @@ check-scan-top     top netlist with SE of ``u_engine.result_data[50]``,   3,678 
                    the first flop of chain 4, tied to 0
 check-vt           tile database with its 5,852 ``INVx1`` cells swapped   38.0% SLVT
                    from LVT to SLVT
+check-equiv-tile   routed tile netlist with ``_415_`` of slot 10 of       121 of 4,091 points differ
+                   cluster 0 changed from OA21x2 to AO21x2
 every target       default input before the flow has written it           missing input
 =================  =====================================================  =========================
 

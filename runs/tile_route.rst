@@ -59,8 +59,11 @@ while the layout connects the chains; the check was taken out of the bench. stru
 failed on the configurable loops, which are now listed under ``[[allow]]`` with the
 breakpoints that cut them. equiv reports 96 routing outputs as different from the
 synthesised netlist, while rtl, which compares the same layout netlist with the RTL, passes.
-The routing outputs lie on the configurable loops. The cause was not found, and the item
-stays open.
+Each routing output port of the synthesised netlist is a net of a configurable loop, and
+the comparison reads it from its driver, while in the layout the same gate reaches the port
+through repeaters and a port buffer, and the port reads the loop's cut. Cut at the same
+instances in both netlists, every output agrees (``make check-equiv-tile``), so the item
+stands as a tool row in ``signoff/pending``.
 
 The flow's constraints changed after run tile_route_5: the flow no longer times the paths
 from ``scan_en`` (commit bcb301f), which sign-off never times. A rebuild from a clean clone
