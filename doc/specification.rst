@@ -204,12 +204,17 @@ along the west and east edges, the carry pins of each cluster share one x on the
 and north edges, and the frame bus, clock, reset and scan pins are on the south edge. On
 M6 the tile leaves one third of the tracks free, in bands that its abstract shows open.
 
-The top places the tiles in two columns and four rows, with channels chosen between 7
-and 10 um so that the tile pitch is not a multiple of the 45 um bump pitch. A west strip
+The top places the tiles in two columns and four rows, with channels between 7 and 10
+um chosen so that the tile pitch is not a multiple of the 45 um bump pitch. The widest
+legal channel is taken (9.72 um, pitch 95.04 um at T = 85.32 um), because the top's own
+wires between the switches, the frame bus and the tile edges need every track that the
+channels give. A west strip
 of about 15 um holds the stream registers, the buffers and the sink switches, and a
 south strip of about 15 um holds APB, the crossing, the frame engine, the scrubber and
 the clock roots. Each tile edge's switches sit in the channel or strip beside that edge.
 The die is about 15 + 2T + 16 um wide and 15 + 4T + 32 um high for a tile side T.
+The tx pins are packed around ``tx_ready`` between rows 1 and 2, since ``tx_ready``
+loads every tx output register within the cycle.
 
 Power grid
 ----------

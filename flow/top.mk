@@ -30,10 +30,16 @@ TOP_PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_res
 TOP_PLACE_FROM ?= 3_1_place_gp_skip_io
 
 .PHONY: top-cts top-grt top-route top-final top-gds top-back
-.PHONY: top-synth top-floorplan top-place top-report top-sources top-flat-timing top-ir
+.PHONY: top-abstract top-synth top-floorplan top-place top-report top-sources top-flat-timing top-ir
+
+# the router's copy of the tile abstract, made again from the abstract every time
+TILE_ABSTRACT ?= $(TOP_ROOT)/build/views/clb_tile.lef
+
+top-abstract:
+	python3 $(TOP_ROOT)/flow/clb_fabric/route_abstract.py $(TILE_ABSTRACT) $(TOP_ROOT)/build/views/clb_tile_route.lef
 
 # synthesis always starts afresh, since the flow does not track its hook scripts
-top-synth:
+top-synth: top-abstract
 	$(TOP_MAKE) clean_synth
 	$(TOP_MAKE) synth
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/clb_fabric/report_synth.tcl RUN_LOG_NAME_STEM=1_report
@@ -41,7 +47,7 @@ top-synth:
 # each stage starts from the database that the previous one saved
 # The floorplan script places the tiles, so the macro placer's stage is only a copy.
 # The floorplan starts from the constraints as they are now, not as synthesis copied them.
-top-floorplan:
+top-floorplan: top-abstract
 	test -f $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/clb_fabric_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_MAKE) do-1_synth

@@ -33,7 +33,9 @@ export FLOW_SDC = $(SDC_FILE)
 export CLB_SCAN_FREE = 1
 
 # hardened tile, from the tile's placed abstract and the timing views that sign-off reads
-export TILE_LEF ?= $(PROJECT_ROOT)/build/views/clb_tile.lef
+export TILE_ABSTRACT_LEF ?= $(PROJECT_ROOT)/build/views/clb_tile.lef
+# the router's copy, whose M6 bands stand as the top's own obstructions (tile_bands.tcl)
+export TILE_LEF ?= $(PROJECT_ROOT)/build/views/clb_tile_route.lef
 export TILE_SLOW_LIB ?= $(PROJECT_ROOT)/build/views/clb_tile_slow.lib
 export TILE_FAST_LIB ?= $(PROJECT_ROOT)/build/views/clb_tile_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
@@ -63,6 +65,7 @@ export POST_TAPCELL_TCL = $(TOP_SCRIPTS)/switches.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/tile_bands.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -84,6 +87,7 @@ export SETUP_SLACK_MARGIN = 5
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
 # Global routing overflows over the tiles, where only M7 and the reserved M6 tracks cross
 # (runs/top_route.rst). Until the floorplan gives the top more room there, the routes are
 # kept with their overflow and detailed routing stops after ten iterations, so that every

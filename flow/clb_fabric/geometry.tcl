@@ -5,7 +5,7 @@ namespace eval fabric {
   variable core_inset 1080
   variable bump_pitch 45000
   variable pitch_clearance 500
-  variable channel_nominal 8000
+  variable channel_nominal 10000
   variable channel_range {7000 10000}
 
   # tile origins stay on the site grid and the M3 and M5 tracks in x, and on the rows and the

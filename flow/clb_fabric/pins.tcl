@@ -35,25 +35,51 @@ proc range {first count} {
   return $values
 }
 
-# stream pins, west edge
-# Each row of tiles gets the rx bits that feed its west switches first (48 r to 48 r + 47),
-# a quarter of the shared bits 192 to 255 and a quarter of the tx bits, so that every rx and
-# tx bit slice stays beside the tile row that it serves.
+# rx pins, west edge
+# Each row of tiles gets the rx bits that feed its west switches first (48 r to 48 r + 47)
+# and a quarter of the shared bits 192 to 255, so that every rx bit stays beside the tile row
+# that it serves.
+set rx_positions {}
 for {set row 0} {$row < 4} {incr row} {
-  set rx [concat [range [expr {48 * $row}] 48] [range [expr {192 + 16 * $row}] 16]]
-  set tx [range [expr {64 * $row}] 64]
   set names {}
-  foreach rx_bit $rx tx_bit $tx {
-    lappend names "rx_data\[$rx_bit\]" "tx_data\[$tx_bit\]"
+  foreach bit [concat [range [expr {48 * $row}] 48] [range [expr {192 + 16 * $row}] 16]] {
+    lappend names "rx_data\[$bit\]"
   }
   set bottom [expr {$south_strip + $row * $pitch_y}]
   set step [expr {$tile_height / [llength $names]}]
   place_row $names M4 west [expr {$bottom + $step / 2}] $step
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    lappend rx_positions [expr {$bottom + $step / 2 + $index * $step}]
+  }
 }
 
-# handshakes, west edge, in the channel between rows 1 and 2 beside the stream control
+# tx pins, west edge
+# tx_ready loads the 256 tx output registers within the cycle, so the tx pins and the
+# handshakes are packed around the channel between rows 1 and 2, clear of the rx pins, and
+# the registers follow them there.
 set handshake_y [expr {$south_strip + 2 * $pitch_y - ($pitch_y - $tile_height) / 2}]
-place_row {rx_valid rx_ready tx_valid tx_ready} M4 west [expr {$handshake_y - 1500}] 1000
+set tx_names {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend tx_names "tx_data\[$bit\]"
+}
+set tx_names [concat rx_valid rx_ready [linsert $tx_names 128 tx_valid tx_ready]]
+set tx_step 192
+set slots {}
+set offset 0
+while {[llength $slots] < [llength $tx_names]} {
+  foreach candidate [list [expr {$handshake_y + $offset}] [expr {$handshake_y - $offset - $tx_step}]] {
+    set clear 1
+    foreach rx $rx_positions {
+      if {abs($rx - $candidate) < $tx_step / 2} { set clear 0 }
+    }
+    if {$clear} { lappend slots $candidate }
+  }
+  incr offset $tx_step
+}
+set slots [lsort -integer [lrange $slots 0 [expr {[llength $tx_names] - 1}]]]
+foreach name $tx_names slot $slots {
+  place_row [list $name] M4 west $slot 0
+}
 
 # south edge, west to east
 # Scan chains 0 to 3 start and end under column 0 and chains 4 to 7 under column 1. The
