@@ -25,3 +25,6 @@ top_route_8,clb_fabric,1e0dade,clock tree,-117.6,-6293,-123.3,,,,,15511 hold buf
 top_route_9,clb_fabric,1e0dade+,clock tree,-72.4,-5256,-253.2,,,,,setup repair alone; global route overflowed over the tiles; stopped
 top_route_10,clb_fabric,4a9fe35,global route,,,,>20000 cells,,,,overflow kept; router repeated extra iterations for over 20 minutes; stopped before detailed route
 top_place_3,clb_fabric,1e0dade,placement,-68.5,,0.8,,,,39465,routed tile views; worst tx_ready to the tx output register's 256 D inputs (load enable within the cycle)
+top_place_4,clb_fabric,1618781,placement,-25.4,-472,2.7,,,6019.2,39090,channels 9.72 um; tx pins packed around tx_ready; tile M6 bands as top obstructions; first global route pass 26000 overflow (was 260000)
+top_place_5,clb_fabric,1618781+,placement,-82.7,-5639,2.7,,,6082.5,39622,switch logic held in the central channel and east strip; first global route pass 82000 overflow; dropped
+top_route_11,clb_fabric,1618781,clock tree,-30.6,-106,-332.0,,,,40058,setup repair alone; registers spread 641 to 1003 ps (gated) and 726 to 980 ps (ungated) at SS
