@@ -83,11 +83,9 @@ the demand lies (overflow in track units)::
     M7        631684   495399   78.43%     223280
     Total    3183837  1704504   53.54%     293618
 
-Three quarters of the overflow is on M7, the only upright layer over a tile. The demand over the tiles comes from the top's own nets that cross a tile: the streams'
-256-bit paths between the west strip and the switches of column 1, the frame bus along the
-horizontal channels and the sinks' fan-in. The next pass needs either wider channels than
-the 7.56 to 7.99 um used now (the specification allows 10 um), fewer top nets across the
-tiles (stream registers split between the two strips), or more of M6 left to the top.
+Three quarters of the overflow is on M7, the only upright layer over a tile. The cause
+turned out to lie in the router's model of the tile, not in the demand (see Global routing
+over the tiles, below).
 
 Placement with the routed tile's views
 --------------------------------------
@@ -108,3 +106,43 @@ Before f7f5c88 the same enable went to one clock gate, whose check failed once t
 existed. The fix belongs in the tx unit: ``tx_ready`` should reach only a few control
 registers, with a skid register in front of the output so that the data registers load
 from registered enables.
+
+Global routing over the tiles
+-----------------------------
+
+The global router merges a block's obstructions on one layer into a single box. The tile
+abstract's fifteen M6 obstructions, which leave the reserved bands open, therefore blocked
+all of M6 over every tile, and the router's check of the layers above and below a blocked
+layer took away most of M7 there as well. Probes on the placed top of run 10, one global
+route pass each with no congestion iterations, showed it (track units, M7):
+
+=========================================  ==========  ==========  ==========
+Tile model                                 Resource    Overflow    Total
+=========================================  ==========  ==========  ==========
+abstract as written                        631,684     210,248     260,248
+abstract without the M6 obstructions       1,272,760   372         8,553
+same, with the bands as top obstructions   1,272,760   486         36,925
+=========================================  ==========  ==========  ==========
+
+The top now reads a router's copy of the abstract without the M6 obstructions
+(``flow/clb_fabric/route_abstract.py``, made again by every top stage that reads it) and
+places the same bands as its own routing obstructions after the grid
+(``flow/clb_fabric/tile_bands.tcl``), which both routers honour one box at a time. The
+abstract that sign-off and the hand-off read is unchanged. The router's cells are 0.57 um
+high, so it counts only about half of each 1.92 um band's 30 tracks, and M6 gets no further
+reduction in the router's settings (``flow/clb_fabric/fastroute.tcl``).
+
+With the channels widened from 7.99 to 9.72 um and the tx pins packed around ``tx_ready``
+(top_place_4, setup WNS -25.4 ps at placement), the first pass on the placed top left 26,000
+overflow, and 20 congestion iterations brought it to 1,900, 1,440 of it on M6.
+
+Holding each switch's multiplexer and frames in the channel of its register (top_place_5)
+made it worse: 82,000 after the first pass and setup WNS -82.7 ps. Five of the eight
+candidates of an east-edge switch come from the tile's west edge, so the placer had put
+those multiplexers beside their sources and sent one wire across the tile, where the fence
+sent five. The fence was dropped.
+
+The router also relaxed the clock tree's non-default rule one net at a time and repeated all
+its congestion iterations after each (top run 11, 13 nets in 25 minutes). The clock nets now
+go back to the default rule before global routing (``flow/clb_fabric/pre_grt.tcl``). Run 12
+then ended global routing with 3,843 overflow in all, 2,490 of it on M6.

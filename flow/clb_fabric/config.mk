@@ -79,7 +79,7 @@ export ENABLE_DPO = 0
 # tree builder takes each tile's insertion delay from the clock tree path arcs of its view.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/repair.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
@@ -88,9 +88,17 @@ export SETUP_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
-# Global routing overflows over the tiles, where only M7 and the reserved M6 tracks cross
-# (runs/top_route.rst). Until the floorplan gives the top more room there, the routes are
-# kept with their overflow and detailed routing stops after ten iterations, so that every
-# stage after it runs and the violations are counted.
+# Repair with the global routes' parasitics is left to the routed database: the incremental
+# route after it ran for more than 30 minutes on the overflow that the first pass left (top
+# run 12).
+export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules and no diode cell. Antenna repair on the congested routes left
+# the design without global routes, and the parasitic estimate after it stopped (EST-0005,
+# top run 14).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Global routing keeps a small overflow, most of it in the open M6 bands over the tiles, which
+# the router counts at about half their tracks (top run 12, runs/top_route.rst). Detailed
+# routing is bounded, so that every stage after it runs and any violation left is counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 30
