@@ -28,3 +28,9 @@ top_place_3,clb_fabric,1e0dade,placement,-68.5,,0.8,,,,39465,routed tile views; 
 top_place_4,clb_fabric,1618781,placement,-25.4,-472,2.7,,,6019.2,39090,channels 9.72 um; tx pins packed around tx_ready; tile M6 bands as top obstructions; first global route pass 26000 overflow (was 260000)
 top_place_5,clb_fabric,1618781+,placement,-82.7,-5639,2.7,,,6082.5,39622,switch logic held in the central channel and east strip; first global route pass 82000 overflow; dropped
 top_route_11,clb_fabric,1618781,clock tree,-30.6,-106,-332.0,,,,40058,setup repair alone; registers spread 641 to 1003 ps (gated) and 726 to 980 ps (ungated) at SS
+top_flat_4,fabric,883c06a,placement (flat),77.5,,-0.9,,,,,flat timing of top_place_4 and the placed tile with ideal clocks: SS setup +77.5 ps; hold +4.5 ps SS and -0.9 ps FF (func)
+top_route_12,clb_fabric,883c06a~,global route,,,,3843,,,,clock nets on the default rule; incremental route after repair ran over 30 minutes; stopped
+top_route_13,clb_fabric,883c06a~,global route,,,,3843,,,,no incremental repair; incremental route after power recovery stopped on the overflow (GRT-0116)
+top_route_14,clb_fabric,883c06a~,global route,,,,3843,,,,antenna repair without a diode cell left no routes for the estimate (EST-0005)
+top_route_15,clb_fabric,883c06a,global route,-230.8,-2233,,3843,,,,global route done (2490 of the overflow on M6); estimate with its routes; detailed route stopped in its second pass (12 to 14 minutes a pass at ten threads)
+top_route_16,clb_fabric,883c06a+,detailed route,,,,,491,,,five detailed route passes at twelve threads in 44 minutes: 41932 9080 6745 1171 580 491 violations

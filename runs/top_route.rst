@@ -136,6 +136,19 @@ With the channels widened from 7.99 to 9.72 um and the tx pins packed around ``t
 (top_place_4, setup WNS -25.4 ps at placement), the first pass on the placed top left 26,000
 overflow, and 20 congestion iterations brought it to 1,900, 1,440 of it on M6.
 
+The tx pins now sit on M4 in a 50 um window around ``tx_ready`` between rows 1 and 2, clear
+of the rx pins, which stay beside the tile row that they feed. The tx output register
+follows them, so the load enable no longer runs the length of the west strip. The worst
+path at placement is still ``tx_ready`` to a tx data register, now 25.4 ps short with ideal
+clocks (top_place_4, against -59 ps allowed)::
+
+    530.0  530.0 v input external delay
+    101.9  675.1 v place13128/Y (BUFx10_ASAP7_75t_L)
+     95.4 1002.9 v place9240/Y (BUFx8_ASAP7_75t_L)
+     97.1 1100.0 v place9239/Y (BUFx2_ASAP7_75t_L)
+     43.4 1143.4 v _44911_/Y (OA21x2_ASAP7_75t_L)
+           -25.4   slack (VIOLATED)
+
 Holding each switch's multiplexer and frames in the channel of its register (top_place_5)
 made it worse: 82,000 after the first pass and setup WNS -82.7 ps. Five of the eight
 candidates of an east-edge switch come from the tile's west edge, so the placer had put
@@ -146,3 +159,52 @@ The router also relaxed the clock tree's non-default rule one net at a time and 
 its congestion iterations after each (top run 11, 13 nets in 25 minutes). The clock nets now
 go back to the default rule before global routing (``flow/clb_fabric/pre_grt.tcl``). Run 12
 then ended global routing with 3,843 overflow in all, 2,490 of it on M6.
+
+Detailed routing, GDS and the first full sign-off
+-------------------------------------------------
+
+Detailed routing on the global routes of run 15 took 12 to 14 minutes a pass at ten and
+twelve threads. Run 15's own route, set to 30 passes, was stopped in its second pass, and
+run 16 was bounded to five passes so that the final stages and a sign-off run could follow
+in this pass:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      41,932
+1      9,080
+2      6,745
+3      1,171
+4      580
+5      491
+=====  ==========
+
+The final report stopped on the top's M8 and M9 straps (PSM-0021) until the hook
+``flow/clb_fabric/pre_final.tcl`` gave them the extraction rules' resistance, and the GDS
+merge needs the routed tile's GDS (``ADDITIONAL_GDS``). The merged GDS holds the top and all
+eight tiles.
+
+``signoff run`` on the top in full (run clb_fabric_1, recorded in runs/signoff.csv) ended
+SIGNOFF FAIL. Each failed check stands in ``signoff/pending`` with its figure. The causes seen
+so far:
+
+- Nets that the flow never repaired with routed parasitics. Repair after global routing was
+  skipped (run 12), and the placement estimate had put the tile routing outputs' nets, which
+  run up to two tile rows, far below their routed length. Setup misses by 284 ps on
+  ``u_tile_5/rt_w_out[5]`` into ``u_switch_5.switched[5]``, and 1,129 pins exceed the slew
+  limit. A repair stage on the routed database, with routed parasitics, is the next step.
+- The top's clock tree. At FF its registers arrive between 305 and 763 ps (``make
+  check-clocks``), hold misses by 427 ps on 4,539 endpoints, most of them scan hops, and two
+  tiles share one leaf buffer whose net reached a slew of 745 ps at the tiles' clock pins at
+  global route.
+- Ground in the rows beside the tiles. The top's M5 straps stop at the tiles' halo exactly on
+  the rail line, so the rails of the rows next to a tile take no via to M5 and draw ground
+  from their ends. VSS drops 9.49% at (64.4, 14.0) um, against 1.9% for the top grid. The
+  grid's halo has to leave the last rail inside the straps.
+- The 491 routing violations, which the GDS carries into LVS (51 shorts) and DRC.
+
+The project's own scripts on the routed top: scan shift passes through all nine chains
+(``make check-scan-top``); the SLVT share is 4.2% of the top's 40,826 cells and 17.5% of the
+fabric's 279,354 (``make check-vt``); the IR report names u_tile_4 as the worst instance
+(0.750% on the top grid at peak, 1.004% with the tile's own drop, 1.255% at 1.25 times peak)
+and fails on the top grid's VSS at 11.3% (``make top-ir``, default activity).

@@ -59,3 +59,34 @@ reason = "scan chains are stitched by the flow after global placement"
 workload = "test=workload,seed=1"
 from_ns = "run_start_ns"
 to_ns = "run_end_ns"
+
+# clock-domain crossings of the apb bridge and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge", "u_cdc.request", "u_engine.clear_done", "u_registers.error_status"]
+reason = "request and acknowledge toggles, the clear-done flag and the error status, each through a three-flop synchroniser into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fabric_reset_pclk_sync.stages", "u_fabric_reset_sync.stages"]
+modes = ["func"]
+reason = "asynchronous fabric reset, synchronised in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_fabric_sync.stages", "u_apb_reset_sync.stages"]
+modes = ["func"]
+reason = "asynchronous apb reset, synchronised in each clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.p_error", "u_cdc.p_rdata"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "response held in fab_clk until the acknowledge toggle, which pclk samples through its synchroniser before it loads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.f_index", "u_cdc.f_wdata", "u_cdc.f_write"]
+reason = "request held in pclk until the request toggle, which fab_clk samples through its synchroniser before it loads them"

@@ -40,6 +40,7 @@ export TILE_SLOW_LIB ?= $(PROJECT_ROOT)/build/views/clb_tile_slow.lib
 export TILE_FAST_LIB ?= $(PROJECT_ROOT)/build/views/clb_tile_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
+export ADDITIONAL_GDS ?= $(PROJECT_ROOT)/build/tile/results/asap7/clb_tile/base/6_final.gds
 
 # libraries
 export ASAP7_USE_VT = LVT SLVT
@@ -80,6 +81,7 @@ export ENABLE_DPO = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/pre_final.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
@@ -99,6 +101,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Global routing keeps a small overflow, most of it in the open M6 bands over the tiles, which
 # the router counts at about half their tracks (top run 12, runs/top_route.rst). Detailed
-# routing is bounded, so that every stage after it runs and any violation left is counted.
+# routing is bounded, so that every stage after it runs and any violation left is counted. Its
+# first pass left 41,932 violations and each pass took 12 to 14 minutes at ten threads (top
+# run 15), so it stops after five.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 5

@@ -11,12 +11,16 @@ two full adders on a carry chain, four registers) behind one-hot crossbars, conf
 ![routed tile](runs/clb_tile_routed.png)
 
 The design is **not signed off**. The tile has been through the full flow to GDS and
-`signoff run` in full (run clb_tile_2: SIGNOFF FAIL on equiv alone, with the timer's loop
-cuts open). The top has its clock tree, but its global routing overflows over the tiles, so
-it has no GDS and no full sign-off run yet (runs/top_route.rst).
-Every open item is listed in `signoff/pending` with its figure. RTL freeze is declared in
-runs/rtl_freeze.rst at commit f7f5c88. The tile figures below come from its flow at c6a242f
-and its sign-off run at 1e0dade, the top's from its runs at 1e0dade to b6ea426.
+`signoff run` in full (run clb_tile_3: SIGNOFF OPEN, with the routing outputs' equivalence
+left to a tool row and an own check, and the timer's loop cuts open). The top has been
+placed, given its clock tree, routed and streamed to GDS with all eight tiles (run 16), and
+`signoff run` has run on it in full (run clb_fabric_1: SIGNOFF FAIL). Its detailed route
+stopped after five passes with 491 violations, hold misses after its clock tree, and the
+rows of cells beside the tiles draw their ground from the ends of the rails
+(runs/top_route.rst). Every open item is listed in `signoff/pending` with its figure. RTL
+freeze is declared in runs/rtl_freeze.rst at commit f7f5c88. The tile figures below come
+from its flow at c6a242f and its sign-off run at 71a5f79, the top's from its flow at 883c06a
+and the commits after it that this file names.
 
 ## Targets and results
 
@@ -24,19 +28,22 @@ and its sign-off run at 1e0dade, the top's from its runs at 1e0dade to b6ea426.
 |---|---|---|---|
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +11.2 ps (SS), hold +4.9 ps (FF), both modes | signoff clb_tile_2 |
 | Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
-| Fabric clock, top, after its tree | 1.176 ns | setup -72.4 ps, hold -253 ps (setup repair only); the tree spreads the top's registers over 200 to 260 ps (open) | top_route_9 |
-| Top routing | no overflow, then GDS | global route overflows in more than 20,000 cells, 90% over the tiles; not routed (open) | top_route_10 |
+| Top clock tree | skew and latency reported | fab_clk 305 to 763 ps at FF (skew 458 ps, mean 479 ps), pclk skew 15.9 ps (open) | `make check-clocks` (top_route_16) |
+| Fabric clock, top, placed | WNS no worse than -59 ps at placement | -25.4 ps with ideal clocks, on tx_ready to the tx output register | top_place_4 |
+| Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +77.5 ps (SS), hold -0.9 ps (FF), ideal clocks | `make top-flat-timing` (top_place_4) |
+| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -284 ps (SS, 158 endpoints, on tile outputs with slews over 1 ns), hold -427 ps (4,539 endpoints, most on scan hops); the tree spreads the top's registers over 458 ps at FF (open) | signoff clb_fabric_1 |
+| Top routing | no overflow, then GDS | global route 3,843 overflow in all (2,490 on M6); detailed route 491 violations after five passes; GDS written (open) | top_route_15, top_route_16 |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | N chosen for about 25,000 cells | 25,621 cells synthesised at N = 12, 29,816 placed with scan, tree and hold buffers | signoff clb_tile_2 |
 | Top size | about 14,000 cells of its own | 34,831 synthesised, 2.5 times the estimate (open) | `make top-synth` (runs/top_synth.rst) |
 | Tile utilisation | 52% at placement | 50.3% placed, 58.2% routed, 85.32 um square | tile_place_6, signoff clb_tile_2 |
-| SLVT share | at most 32% of cells | tile 19.8%, top 3.6%, fabric 17.5% | `make check-vt` (routed tile, placed top) |
+| SLVT share | at most 32% of cells | tile 19.8%, top 4.2%, fabric 17.5% of 279,354 cells | `make check-vt` (both levels routed) |
 | Static IR drop, tile | 0.5% of the 3% budget | 0.254% (1.78 mV) at the workload's power, 7.41 mW | signoff clb_tile_2 |
-| Static IR drop, fabric | 3% at 1.25 times peak in every instance | worst u_tile_4: 1.000% at peak, 1.250% at 1.25 times peak, top grid after its tree, top cells at default activity | `scripts/ir_report.tcl` (runs/checks.rst) |
+| Static IR drop, fabric | 3% at 1.25 times peak in every instance | worst u_tile_4: 1.004% at peak, 1.255% at 1.25 times peak; the top grid drops 11.3% on VSS in the rows beside the tiles (open) | `make top-ir` on the routed top (runs/top_route.rst) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile FAIL (equiv), top not passed | `make signoff` |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN, top FAIL | signoff clb_tile_3, clb_fabric_1 |
 
 ## Layout of the repository
 
