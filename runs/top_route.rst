@@ -184,9 +184,15 @@ The final report stopped on the top's M8 and M9 straps (PSM-0021) until the hook
 merge needs the routed tile's GDS (``ADDITIONAL_GDS``). The merged GDS holds the top and all
 eight tiles.
 
-``signoff run`` on the top in full (run clb_fabric_1, recorded in runs/signoff.csv) ended
-SIGNOFF FAIL. Each failed check stands in ``signoff/pending`` with its figure. The causes seen
-so far:
+``signoff run`` on the top in full (run clb_fabric_1 at ec3630c's flow, 26 minutes at ten
+jobs, recorded in runs/signoff.csv) ended::
+
+    SIGNOFF FAIL clb_fabric (not signed off): 16 passed; failed: gatesim, equiv, rtl,
+    crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical; open: levels
+
+bench, mutants, coverage, power, grid, placement, structure, sdc, constrained and exceptions
+passed. Each failed check stands in ``signoff/pending`` with its figure. The causes seen so
+far:
 
 - Nets that the flow never repaired with routed parasitics. Repair after global routing was
   skipped (run 12), and the placement estimate had put the tile routing outputs' nets, which
