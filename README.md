@@ -10,6 +10,9 @@ two full adders on a carry chain, four registers) behind one-hot crossbars, conf
 
 ![routed tile](runs/clb_tile_routed.png)
 
+The routed top with its eight tiles (run 16, M7 in pink over the tiles, M6 in the channels)
+is in runs/clb_fabric_routed.png.
+
 The design is **not signed off**. The tile has been through the full flow to GDS and
 `signoff run` in full (run clb_tile_3: SIGNOFF OPEN, with the routing outputs' equivalence
 left to a tool row and an own check, and the timer's loop cuts open). The top has been
