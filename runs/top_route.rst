@@ -208,6 +208,9 @@ far:
   from their ends. VSS drops 9.49% at (64.4, 14.0) um, against 1.9% for the top grid. The
   grid's halo has to leave the last rail inside the straps.
 - The 491 routing violations, which the GDS carries into LVS (51 shorts) and DRC.
+- No crossing entries at the top. Entries for the apb bridge's toggles, its held request and
+  response, and both resets were added after the run, and crossings then passed alone (7 of
+  7 items, run top_crossings).
 
 The project's own scripts on the routed top: scan shift passes through all nine chains
 (``make check-scan-top``); the SLVT share is 4.2% of the top's 40,826 cells and 17.5% of the
