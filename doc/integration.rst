@@ -25,6 +25,17 @@ bypasses. In functional operation both are tied low. The fabric has nine chains:
 0 to 7 on ``fab_clk`` and chain 8 on ``pclk``. The reset synchroniser flops are not in
 any chain.
 
+Power-up
+--------
+
+Until the first ``fab_clk`` edge inside the first ``fab_rst_n`` pulse, each module's
+bypass enable holds its power-up value, and the configuration held at power-up can close
+a loop through a module bypass, which oscillates until that edge. Hold ``test_mode`` high
+from power-up until ``fab_rst_n`` first rises: it holds every module output at its
+register and so opens every such loop. The fabric bench does so, and its gate-level runs
+from random power-up states settle only with it (without it each of them stopped on a
+loop with no delay, run clb_fabric_1).
+
 Configuration software
 ----------------------
 

@@ -29,14 +29,14 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 TOP_PLACE_FROM ?= 3_1_place_gp_skip_io
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-back
+.PHONY: top-cts top-grt top-route top-final top-eco top-gds top-back
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-sources top-flat-timing top-ir
 
 # the router's copy of the tile abstract, made again from the abstract every time
 TILE_ABSTRACT ?= $(TOP_ROOT)/build/views/clb_tile.lef
 
 top-abstract:
-	python3 $(TOP_ROOT)/flow/clb_fabric/route_abstract.py $(TILE_ABSTRACT) $(TOP_ROOT)/build/views/clb_tile_route.lef
+	python3 $(TOP_ROOT)/flow/clb_fabric/route_abstract.py $(TILE_ABSTRACT) $(dir $(TILE_ABSTRACT))clb_tile_route.lef
 
 # synthesis always starts afresh, since the flow does not track its hook scripts
 top-synth: top-abstract
@@ -113,8 +113,20 @@ top-final:
 	test -f $(TOP_RESULTS)/5_route.odb
 	$(TOP_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
+# ECO on the routed database (flow/clb_fabric/eco.tcl), then the final database and report
+# from its result. The stage fails without the database and constraints that it writes.
+top-eco:
+	test -f $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/clb_fabric/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(TOP_RESULTS)/5_4_eco.odb
+	test -f $(TOP_RESULTS)/5_4_eco.sdc
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_MAKE) do-6_final.sdc do-6_report
+
 top-gds:
 	test -f $(TOP_RESULTS)/6_final.odb
 	$(TOP_MAKE) do-gds
 
-top-back: top-cts top-grt top-route top-final top-gds
+top-back: top-cts top-grt top-route top-eco top-gds

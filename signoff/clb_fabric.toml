@@ -55,6 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
+[[inserted]]
+ports = ["u_tile_*/scan_in*"]
+stage = "layout"
+reason = "each tile's first scan input is driven by the last top flop of its chain, which the flow stitches after global placement; in the RTL it comes straight from the chain's scan_in port"
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "run_start_ns"

@@ -24,7 +24,10 @@ module clb_fabric_tb;
   logic [255:0] tx_data;
   logic         tx_ready = 0;
   logic         scan_en = 0;
-  logic         test_mode = 0;
+  // test_mode is high from power-up to the end of the first reset, as the integration notes
+  // ask: a random power-up configuration can close a loop through a module's bypass, which
+  // oscillates until the first clock edge in reset clears the bypass enable
+  logic         test_mode = 1;
   logic [8:0]   scan_in = '0;
   logic [8:0]   scan_out;
 
@@ -652,6 +655,7 @@ module clb_fabric_tb;
       rx_flush();
       model_fabric_reset();
       fab_rst_n = 1;
+      test_mode = 0;
       #(random.below(3000) / 1000.0);
       presetn = 1;
       stream_reset_pending = 0;

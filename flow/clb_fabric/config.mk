@@ -82,7 +82,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/pre_final.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 

@@ -75,6 +75,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles: the top M7 crosses every M6 supply pin
+# The top grid stops at this halo. Above and below a tile it is half the rows' halo, so that
+# the M5 straps run past the outer rail of the row next to the tile and join it by a via.
+# With the rows' halo the straps ended on that rail's line and the rail drew ground only from
+# its ends: VSS dropped 9.49% there (run clb_fabric_1).
+set grid_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) / 2.0}]
 define_pdn_grid -name tiles -macro -cells clb_tile -orient R0 -voltage_domains CORE \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$::env(MACRO_ROWS_HALO_X) $grid_halo_y $::env(MACRO_ROWS_HALO_X) $grid_halo_y"
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
