@@ -1,5 +1,6 @@
-# After the top's tree: each tile's clock pin gets a buffer of its own beside the pin, then
-# the shared post-tree steps (constraints read again, timing repair) follow.
+# After the top's tree: each tile's clock pin gets a buffer of its own beside the pin, the
+# fab_clk scan chains are put in order of clock arrival, and the shared post-tree steps
+# (constraints read again, timing repair) follow.
 #
 # The tree builder hangs the tiles on its macro tree with the clock gates, and in top run 11
 # two tiles shared one leaf buffer, whose net reached a slew of 745 ps at their clock pins at
@@ -24,6 +25,16 @@ foreach inst [lsort [lmap inst [$block getInsts] {
 }
 if {$buffered != 8} { error "buffered $buffered tile clock pins, expected 8" }
 puts "fabric: $buffered tile clock pins on buffers of their own"
+detailed_placement
+
+# scan chains in order of clock arrival (scan_order.tcl), then the new scan hops buffered
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -27,10 +27,6 @@ proc ::top_scan::clock_port {iterm} {
   return ""
 }
 
-proc ::top_scan::distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 proc ::top_scan::box_distance {point box} {
   lassign $point x y
   set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
@@ -41,30 +37,6 @@ proc ::top_scan::box_distance {point box} {
 proc ::top_scan::pin_centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# nearest-neighbour walk from start over {inst x y} items
-proc ::top_scan::walk {items start} {
-  set order {}
-  set here $start
-  while {[llength $items]} {
-    set best 0
-    set best_distance ""
-    set index 0
-    foreach item $items {
-      set d [distance $here [lrange $item 1 2]]
-      if {$best_distance eq "" || $d < $best_distance} {
-        set best $index
-        set best_distance $d
-      }
-      incr index
-    }
-    set item [lindex $items $best]
-    lappend order [lindex $item 0]
-    set here [lrange $item 1 2]
-    set items [lreplace $items $best $best]
-  }
-  return $order
 }
 
 # a first synchroniser stage: its D cone reaches a flop of the other clock within a few cells
@@ -147,7 +119,7 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 9} {incr chain} {
   if {![dict exists $members $chain]} { error "no top flops for chain $chain" }
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set order [::top_scan::walk [dict get $members $chain] [::top_scan::pin_centre $port]]
+  set order [::scan::walk [dict get $members $chain] [::top_scan::pin_centre $port]]
 
   if {$chain < 8} {
     # the tile's scan_in[0] leaves the port, or its port buffer, for the last top flop

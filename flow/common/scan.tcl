@@ -174,6 +174,34 @@ proc ::scan::output_net {inst} {
   return $net
 }
 
+proc ::scan::distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# nearest-neighbour walk from start over {inst x y} items
+proc ::scan::walk {items start} {
+  set order {}
+  set here $start
+  while {[llength $items]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $items {
+      set d [distance $here [lrange $item 1 2]]
+      if {$best_distance eq "" || $d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    lappend order [lindex $item 0]
+    set here [lrange $item 1 2]
+    set items [lreplace $items $best $best]
+  }
+  return $order
+}
+
 proc ::scan::centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -1,0 +1,148 @@
+# After the top's tree: each fab_clk chain (0 to 7) is put in order of clock arrival, latest
+# first, so that no scan hop runs from an earlier clock to a later one, apart from the few
+# between registers of one leaf net.
+#
+# The chains were stitched by place after global placement (scan_top.tcl). The top's tree
+# spreads its registers' arrivals over a few hundred ps, and a hop from an early register
+# to a late one misses hold by that spread less the hop's own delay: 4,767 of the 7,506
+# hold misses after the tree of top run 11 were scan inputs. Here the chain keeps its
+# members. Registers that share a leaf net stay together and are walked by place, and the
+# groups follow one another from the latest mean arrival to the earliest.
+#
+# Needs the constraints read with propagated clocks and parasitics estimated. Chain 8
+# (pclk) keeps its order, which must not end on a synchroniser's first stage.
+
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+namespace eval ::scan_order {}
+
+proc ::scan_order::arrival {inst} {
+  set pin [get_pins [$inst getName]/CLK]
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if {$path eq "NULL" || $path eq ""} { error "no clock arrival at [$inst getName]/CLK" }
+  expr {[$path arrival] * 1e12}
+}
+
+# the scan input that a net reaches, through buffers only
+proc ::scan_order::next_scan_input {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [regexp $::scan::scan_pattern [[$inst getMaster] getName]]} { return $iterm }
+      if {[string match u_tile_* [$inst getName]] && $pin eq "scan_in\[0\]"} { return $iterm }
+      if {[::scan::is_buffer $inst]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend nets $out }
+      }
+    }
+  }
+  return ""
+}
+
+# the buffers between a driver's net and a load that no longer reads them
+proc ::scan_order::remove_unread_buffers {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [::scan::loads $net] > 0} continue
+    set driver [::scan::driver $net]
+    if {$driver eq "" || ![::scan::is_buffer [$driver getInst]]} continue
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    lappend nets $input
+  }
+  return $removed
+}
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/scan_order.txt w]
+set removed_buffers 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  # the chain as stitched
+  set tile_input [[$block findInst u_tile_$chain] findITerm "scan_in\[0\]"]
+  set net [::scan::input_net "scan_in\[$chain\]"]
+  set start_net $net
+  set members {}
+  while 1 {
+    set iterm [::scan_order::next_scan_input $net]
+    if {$iterm eq ""} { error "chain $chain breaks after [llength $members] flops" }
+    if {$iterm eq $tile_input} break
+    set inst [$iterm getInst]
+    lappend members $inst
+    if {[llength $members] > 100000} { error "chain $chain does not end at u_tile_$chain" }
+    set net [::scan::output_net $inst]
+  }
+  if {![llength $members]} { error "chain $chain has no top flops" }
+
+  # groups by leaf net, latest mean arrival first
+  set groups {}
+  set before {}
+  foreach inst $members {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf [list $inst {*}[::scan::centre $inst] [::scan_order::arrival $inst]]
+  }
+  set keyed {}
+  dict for {leaf items} $groups {
+    set sum 0.0
+    foreach item $items { set sum [expr {$sum + [lindex $item 3]}] }
+    lappend keyed [list $leaf [expr {$sum / [llength $items]}]]
+  }
+  set here [::scan::centre [lindex $members 0]]
+  set order {}
+  foreach group [lsort -real -decreasing -index 1 $keyed] {
+    set walked [::scan::walk [lmap item [dict get $groups [lindex $group 0]] {lrange $item 0 2}] $here]
+    lappend order {*}$walked
+    set here [::scan::centre [lindex $walked end]]
+  }
+
+  # hops into a register clocked more than 20 ps later than the one before it, before and after
+  set arrival {}
+  foreach item [concat {*}[dict values $groups]] { dict set arrival [[lindex $item 0] getName] [lindex $item 3] }
+  set counts {}
+  foreach sequence [list $members $order] {
+    set late 0
+    set worst 0.0
+    foreach a [lrange $sequence 0 end-1] b [lrange $sequence 1 end] {
+      set step [expr {[dict get $arrival [$b getName]] - [dict get $arrival [$a getName]]}]
+      if {$step > 20.0} { incr late }
+      set worst [expr {max($worst, $step)}]
+    }
+    lappend counts $late [format %.1f $worst]
+  }
+  lassign $counts late_before worst_before late_after worst_after
+
+  # stitch again in the new order
+  set freed {}
+  set previous $start_net
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend freed [$si getNet]
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [::scan::output_net $inst]
+  }
+  lappend freed [$tile_input getNet]
+  $tile_input disconnect
+  $tile_input connect $previous
+  incr removed_buffers [::scan_order::remove_unread_buffers $freed]
+
+  set line "chain $chain flops [llength $order] leaf_groups [dict size $groups] late_hops before $late_before after $late_after worst_step_ps before $worst_before after $worst_after"
+  puts $report $line
+  utl::info FLW 912 "Scan chain $chain in arrival order: [llength $order] flops in [dict size $groups] leaf groups, $late_after hops more than 20 ps to a later clock (was $late_before), the worst $worst_after ps (was $worst_before ps)."
+}
+puts $report "buffers removed $removed_buffers"
+close $report
