@@ -66,6 +66,8 @@ proc ::scan_order::remove_unread_buffers {nets} {
   return $removed
 }
 
+# the arrival queries below read the timer's arrivals, which a slack query brings up to date
+sta::worst_slack_cmd max
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/scan_order.txt w]
 set removed_buffers 0
