@@ -34,3 +34,10 @@ top_route_13,clb_fabric,883c06a~,global route,,,,3843,,,,no incremental repair; 
 top_route_14,clb_fabric,883c06a~,global route,,,,3843,,,,antenna repair without a diode cell left no routes for the estimate (EST-0005)
 top_route_15,clb_fabric,883c06a,global route,-230.8,-2233,,3843,,,,global route done (2490 of the overflow on M6); estimate with its routes; detailed route stopped in its second pass (12 to 14 minutes a pass at ten threads)
 top_route_16,clb_fabric,883c06a+,detailed route,,,,,491,,,five detailed route passes at twelve threads in 44 minutes: 41932 9080 6745 1171 580 491 violations
+top_scratch_1,clb_fabric,d012114,clock tree,,,,,,,,replaced machine; top placed with the placed tile's views; tree balanced to those views added a string of delay buffers (1.9 ns latency); used only for the gate-level and scan order trials
+top_scratch_2,clb_fabric,816719c,clock tree,-72.0,-5595,-330.4,,,,,same top with the views of the tile after its tree; scan order by arrival: hops more than 20 ps into a later clock 2179 to 7; delay cells before early clock gates tried (hold -352 to -289 ps at 4071 to 3254 endpoints; setup -72 to -123 ps) and dropped
+top_place_6,clb_fabric,34189f6,placement,-76.5,-8025,2.1,,,6009.4,38989,clean rebuild; tile views after the tile's tree (the routed tile was not ready); worst on tx_ready to tx_data
+top_route_17,clb_fabric,34189f6,clock tree,-221.6,-14476,-96.3,,,,,tile clock pins on own buffers; scan order by arrival (hops more than 20 ps into a later clock 2069 to 3, worst step 288 to 32 ps); hold repair on: 3568 endpoints before; 433 hold buffers; setup worst on tile frm_rdata into read_data through HB4 hold cells with slews to 345 ps
+top_route_17g,clb_fabric,34189f6,global route,,,,14018,,,,33 minutes at eight threads; 7989 of the overflow on M6 (run 15 had 3843 in all)
+top_route_17d,clb_fabric,34189f6,detailed route,,,,,,,,stopped in its first pass: 30% after 16 minutes at eight threads (16972 violations so far); about four times run 16's pace on the larger overflow
+top_ir_17,clb_fabric,34189f6,global route (grid),,,,,,,,make top-ir on 5_1_grt.odb (default activity; tile power 7.41 mW and own drop 0.254% from clb_tile_2): top grid VSS 0.741% and VDD 0.627% at peak with the halved halo (11.3% on VSS on the routed top of run 16); worst u_tile_4 0.995% at peak and 1.244% at 1.25 times peak

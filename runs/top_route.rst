@@ -217,3 +217,76 @@ The project's own scripts on the routed top: scan shift passes through all nine 
 fabric's 279,354 (``make check-vt``); the IR report names u_tile_4 as the worst instance
 (0.750% on the top grid at peak, 1.004% with the tile's own drop, 1.255% at 1.25 times peak)
 and fails on the top grid's VSS at 11.3% (``make top-ir``, default activity).
+
+Second pass: scan order, tile clock buffers, grid halo and an ECO stage
+-----------------------------------------------------------------------
+
+The build machine was replaced between passes, so both levels were built again from a clean
+checkout. Before the routed tile was ready, a scratch top (``top_scratch``, synthesised and
+placed with the views of the placed tile, then given its tree with the views of the tile
+after its own tree) served to try the changes below. Its figures are estimates at
+placement parasitics and not the routed top's.
+
+- Gate-level simulation. The synthesised top's runs from random power-up states stopped in
+  the settle region on a loop with no delay (Verilator DIDNOTCONVERGE, every run of
+  clb_fabric_1). A random configuration closes loops through module bypasses until the
+  first clock edge in reset clears the bypass enable. The fabric bench now holds
+  ``test_mode`` high from power-up to the end of its first reset, as the integration notes
+  now ask, and all 11 runs on the synthesised top passed (``signoff run --only gatesim`` on
+  the scratch top).
+- Scan order by clock arrival (``flow/clb_fabric/scan_order.tcl``, after the tree). Each
+  fab_clk chain keeps its members; registers of one leaf net stay together and the leaf
+  groups run from the latest mean arrival to the earliest. On the scratch tree, hops into a
+  register clocked more than 20 ps later fell from 2,179 to 7 across chains 0 to 7 and the
+  worst such step from 395 to 27 ps; the scan shift check passed on a database reordered
+  in the same way.
+- Each tile's clock pin gets a BUFx12f of its own beside the pin
+  (``flow/clb_fabric/post_cts.tcl``), where run 11 had two tiles on one leaf net.
+- The top grid's halo above and below the tiles is halved (0.54 um), so that the M5 straps
+  pass the outer rail of the row next to a tile.
+- ``make top-eco`` (``flow/clb_fabric/eco.tcl``) repairs setup, slew and capacitance with
+  extracted parasitics on the routed database, removes the wires of every net that the
+  repair touched and routes them again together with what detailed routing left.
+
+Hold after the scratch tree and the scan order still failed at 4,071 endpoints (worst
+-352 ps at placement parasitics), 341 of them scan inputs. The rest are wide register to
+register transfers with almost no logic between them, where the two registers hang on
+different leaves: the 256-bit stream paths (``u_sinks.switched`` into the tx entries, 609;
+rx port data into the skid entries, 272; tx entries into ``tx_data``, 211), the frame bus
+into the switch frames (353) and the frames into their switch and read registers (540). The
+clock gates' groups arrived between 643 and 974 ps against the ungated registers' mean of
+805 ps. Delay cells in front of each early gate's clock input, up to the ungated mean
+(45 HB4xp67 cells), took hold to 3,254 endpoints and -289 ps but setup from -72 to -123 ps,
+so they were left out; the script stays outside the flow. Hold at the top needs either a
+tree with far less skew between neighbouring leaves or delay on those transfers' D inputs.
+
+The rebuilt top (runs top_place_6 and top_route_17, commit 34189f6) was placed and given
+its tree with the views of the tile after its own tree, because the tile's detailed route on
+the new machine took more than three hours (16,494 violations after its first pass against
+about half that in the earlier build). Those views carry 220 to 300 ps of clock tree path at
+SS, some 50 ps above the routed tile's, so the tree was balanced to a slightly late tile.
+
+- Placement: setup -76.5 ps with ideal clocks, again on ``tx_ready`` into ``tx_data``
+  (top_place_4 had -25.4 ps on the same path with the routed tile's views).
+- Tree: the scan order took hops more than 20 ps into a later clock from 2,069 to 3 (the
+  worst step from 288 to 32 ps). Hold repair was switched on for this run
+  (``TOP_REPAIR_HOLD=1``): 3,568 endpoints missed hold before it; it inserted 433 hold
+  buffers and stopped within its setup margins at -96.3 ps, with 199 endpoints left. Setup
+  fell to -221.6 ps (230 endpoints): 151 on ``tx_ready`` (-110 ps), 18 on tile read data into
+  the frame bus (-222 ps), where the repair had put five HB4xp67 cells on the path, two of
+  them driving long wires at 223 and 345 ps of slew, and 16 on tile routing outputs into
+  switch registers (-94 ps).
+- Global route: 14,018 overflow after ten congestion iterations (7,989 on M6), against 3,843
+  in run 15, in 33 minutes at eight threads.
+- Detailed route was stopped in its first pass: 30% of it took 16 minutes (16,972 violations
+  so far), about four times the pace of run 16, so five passes would not have ended in this
+  pass. The top has no new routed database; the routed results above (run 16 and sign-off
+  run clb_fabric_1) stand as the top's latest.
+- The grid change holds: ``make top-ir`` on the global-routed database (default activity,
+  tile power 7.41 mW and own drop 0.254% from run clb_tile_2) reads 0.741% on the top's VSS
+  and 0.627% on VDD at peak, where the routed top of run 16 read 11.3%; the worst instance
+  is u_tile_4 at 0.995% at peak and 1.244% at 1.25 times peak with its own drop.
+
+For the next pass: hold repair must not put delay cells on long wires (a cell list without
+HB4 for hold, or delay placed at the D pin after the tree's skew is known), and the global
+route must come back to run 15's overflow before detailed routing starts.

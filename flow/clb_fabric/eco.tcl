@@ -56,13 +56,16 @@ extract 5_4_eco_before
 timing_note "routed, before repair"
 lassign [signature] insts_before nets_before
 
+# the global router's layers and adjustments, as the flow set them for the first route
+source [file join [file dirname [info script]] fastroute.tcl]
 remove_fillers
 global_route -start_incremental
 repair_design
+# the flow's margins, in ps as the constraints count
 if {$hold} {
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 0.005
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 detailed_placement
 check_placement -verbose
