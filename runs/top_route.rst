@@ -287,6 +287,11 @@ SS, some 50 ps above the routed tile's, so the tree was balanced to a slightly l
   and 0.627% on VDD at peak, where the routed top of run 16 read 11.3%; the worst instance
   is u_tile_4 at 0.995% at peak and 1.244% at 1.25 times peak with its own drop.
 
+The congestion report of run 17 puts 6,506 of the 13,843 overflow it lists in routing cells
+of no capacity, and most of the rest in the west strip between y = 160 and 280 um, where the
+stream pins and their registers sit (3,600 vertical), and along the central channel (about
+3,000 horizontal).
+
 For the next pass: hold repair must not put delay cells on long wires (a cell list without
 HB4 for hold, or delay placed at the D pin after the tree's skew is known), and the global
 route must come back to run 15's overflow before detailed routing starts.

@@ -18,12 +18,22 @@ The design is **not signed off**. The tile has been through the full flow to GDS
 left to a tool row and an own check, and the timer's loop cuts open). The top has been
 placed, given its clock tree, routed and streamed to GDS with all eight tiles (run 16), and
 `signoff run` has run on it in full (run clb_fabric_1: SIGNOFF FAIL). Its detailed route
-stopped after five passes with 491 violations, hold misses after its clock tree, and the
-rows of cells beside the tiles draw their ground from the ends of the rails
+stopped after five passes with 491 violations, and it misses hold after its clock tree
 (runs/top_route.rst). Every open item is listed in `signoff/pending` with its figure. RTL
 freeze is declared in runs/rtl_freeze.rst at commit f7f5c88. The tile figures below come
 from its flow at c6a242f and its sign-off run at 71a5f79, the top's from its flow at 883c06a
 and the commits after it that this file names.
+
+The build machine was replaced after those runs, and both levels were built again from a
+clean checkout. Since then the top's grid halo is halved above and below the tiles (the
+global-routed top now drops 0.741% on VSS, run top_ir_17), the fab_clk scan chains follow
+clock arrival after the tree (late hops 2,069 to 3, run top_route_17), each tile's clock pin
+has a buffer of its own, the tiles' scan inputs are declared as inserted, the fabric bench
+holds `test_mode` through its first reset (the synthesised top's gate-level runs then
+pass), and `make top-eco` adds an ECO stage on the routed top. The rebuilt top reached
+global routing with 14,018 overflow, and its detailed route was stopped in its first pass,
+so its routed figures below are still those of run 16; the ECO stage has not yet run on a
+routed top.
 
 ## Targets and results
 
@@ -32,7 +42,7 @@ and the commits after it that this file names.
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +11.2 ps (SS), hold +4.9 ps (FF), both modes | signoff clb_tile_2 |
 | Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
 | Top clock tree | skew and latency reported | fab_clk 305 to 763 ps at FF (skew 458 ps, mean 479 ps), pclk skew 15.9 ps (open) | `make check-clocks` (top_route_16) |
-| Fabric clock, top, placed | WNS no worse than -59 ps at placement | -25.4 ps with ideal clocks, on tx_ready to the tx output register | top_place_4 |
+| Fabric clock, top, placed | WNS no worse than -59 ps at placement | -25.4 ps with ideal clocks, on tx_ready to the tx output register; -76.5 ps on the same path when rebuilt with the tile's post-tree views (open) | top_place_4, top_place_6 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +77.5 ps (SS), hold -0.9 ps (FF), ideal clocks | `make top-flat-timing` (top_place_4) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -284 ps (SS, 158 endpoints, on tile outputs with slews over 1 ns), hold -427 ps (4,539 endpoints, most on scan hops); the tree spreads the top's registers over 458 ps at FF (open) | signoff clb_fabric_1 |
 | Top routing | no overflow, then GDS | global route 3,843 overflow in all (2,490 on M6); detailed route 491 violations after five passes; GDS written (open) | top_route_15, top_route_16 |
@@ -43,7 +53,7 @@ and the commits after it that this file names.
 | Tile utilisation | 52% at placement | 50.3% placed, 58.2% routed, 85.32 um square | tile_place_6, signoff clb_tile_2 |
 | SLVT share | at most 32% of cells | tile 19.8%, top 4.2%, fabric 17.5% of 279,354 cells | `make check-vt` (both levels routed) |
 | Static IR drop, tile | 0.5% of the 3% budget | 0.254% (1.78 mV) at the workload's power, 7.41 mW | signoff clb_tile_2 |
-| Static IR drop, fabric | 3% at 1.25 times peak in every instance | worst u_tile_4: 1.004% at peak, 1.255% at 1.25 times peak; the top grid drops 11.3% on VSS in the rows beside the tiles (open) | `make top-ir` on the routed top (runs/top_route.rst) |
+| Static IR drop, fabric | 3% at 1.25 times peak in every instance | routed top of run 16: top grid 11.3% on VSS in the rows beside the tiles (open); with the halved grid halo, on the global-routed top: top grid 0.741%, worst u_tile_4 0.995% at peak and 1.244% at 1.25 times peak (default activity) | `make top-ir` (run 16; top_ir_17) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
 | Sign-off | SIGNOFF PASS at both levels | tile OPEN, top FAIL | signoff clb_tile_3, clb_fabric_1 |
@@ -79,7 +89,8 @@ KLayout and rumur (for `make model`). The project's sign-off is the installed co
     make tile-back        # tile clock tree, routing, final database and GDS
     make tile-views       # tile abstract and timing views, one corner a session
     make top-place        # top synthesis, floorplan and placement
-    make top-back         # top clock tree, routing, final database and GDS
+    make top-back         # top clock tree, routing, ECO, final database and GDS
+    make top-eco          # ECO on the routed top (repair with extracted parasitics, reroute)
     make coverage         # line and branch coverage of the RTL by every bench run
     make views            # hand-off views of both levels
     make model            # Murphi models of the frame engine
