@@ -114,7 +114,9 @@ top-final:
 	$(TOP_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # ECO on the routed database (flow/clb_fabric/eco.tcl), then the final database and report
-# from its result. The stage fails without the database and constraints that it writes.
+# from its result, in place of top-final. The stage fails without the database and
+# constraints that it writes. It is not yet part of top-back, since it has not yet run on a
+# routed top.
 top-eco:
 	test -f $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
@@ -129,4 +131,4 @@ top-gds:
 	test -f $(TOP_RESULTS)/6_final.odb
 	$(TOP_MAKE) do-gds
 
-top-back: top-cts top-grt top-route top-eco top-gds
+top-back: top-cts top-grt top-route top-final top-gds

@@ -89,8 +89,8 @@ KLayout and rumur (for `make model`). The project's sign-off is the installed co
     make tile-back        # tile clock tree, routing, final database and GDS
     make tile-views       # tile abstract and timing views, one corner a session
     make top-place        # top synthesis, floorplan and placement
-    make top-back         # top clock tree, routing, ECO, final database and GDS
-    make top-eco          # ECO on the routed top (repair with extracted parasitics, reroute)
+    make top-back         # top clock tree, routing, final database and GDS
+    make top-eco          # ECO on the routed top, in place of top-final (not yet run)
     make coverage         # line and branch coverage of the RTL by every bench run
     make views            # hand-off views of both levels
     make model            # Murphi models of the frame engine
