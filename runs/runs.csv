@@ -41,3 +41,6 @@ top_route_17,clb_fabric,34189f6,clock tree,-221.6,-14476,-96.3,,,,,tile clock pi
 top_route_17g,clb_fabric,34189f6,global route,,,,14018,,,,33 minutes at eight threads; 7989 of the overflow on M6 (run 15 had 3843 in all)
 top_route_17d,clb_fabric,34189f6,detailed route,,,,,,,,stopped in its first pass: 30% after 16 minutes at eight threads (16972 violations so far); about four times run 16's pace on the larger overflow
 top_ir_17,clb_fabric,34189f6,global route (grid),,,,,,,,make top-ir on 5_1_grt.odb (default activity; tile power 7.41 mW and own drop 0.254% from clb_tile_2): top grid VSS 0.741% and VDD 0.627% at peak with the halved halo (11.3% on VSS on the routed top of run 16); worst u_tile_4 0.995% at peak and 1.244% at 1.25 times peak
+tile_place_7,clb_tile,d012114,placement,7.5,0,-0.4,,,3537.5,26224,clean rebuild on the replaced machine; 3728 scan flops; SLVT 22.0%
+tile_route_6,clb_tile,d012114,detailed route,-33.5,-123,,0,0,4028,,clean rebuild: 28 detailed route passes in 4 h 25 min at eight threads (16494 4937 4601 1181 745 612 471 348 265 220 140 98 89 87 75 45 33 33 27 12 12 1 1 1 1 1 1 0 violations); GDS written; utilisation 58%; setup from the flow's final report
+clb_tile_4,clb_tile,d012114,sign-off,-31.9,,0.8,,0,3996.2,,signoff run in full on the rebuilt tile: SIGNOFF FAIL; failed gatesim (power-up loop from one random start), slack (7 routing outputs), electrical (25 slew pins); open equiv (tool row, tried again) and constrained; power 7.37 mW

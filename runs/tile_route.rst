@@ -71,3 +71,36 @@ at 1375769 started detailed routing with 16,494 violations instead of 16,555, so
 database differs slightly from the one signed off here. That rebuild was stopped in its
 sixth routing iteration, after more than 50 minutes on a shared machine, and its figures
 were not used.
+
+Rebuild on the replaced machine
+-------------------------------
+
+The build machine was replaced, and the tile was built again from a clean checkout at
+d012114 (runs tile_place_7 and tile_route_6). Placement matched the earlier build (setup
++7.5 ps with ideal clocks, 26,224 cells, SLVT 22.0%). Detailed routing needed 28 passes and
+4 h 25 min at eight threads (16,494 violations after the first pass, then 4,937, 4,601,
+1,181, 745 and down to a single violation for six passes before the last), where the
+earlier build took 21 passes and under an hour. The flow's final report reads setup
+-33.5 ps at SS with its own extraction; sign-off's figures are in runs/signoff.csv.
+
+The views were written from the routed tile, one corner a session. Their clock tree path
+at SS is 200 to 269 ps; the views written from the tile after its tree, with which the
+rebuilt top was placed and given its tree, read 220 to 300 ps. The abstract from the routed
+tile is byte for byte the one written after the tree.
+
+``signoff run`` in full on the rebuilt tile (run clb_tile_4, signoff 1.6d, 13 minutes at
+eight jobs, recorded in runs/signoff.csv) ended SIGNOFF FAIL: 21 passed (lvs, drc, routing,
+clocks, ir, power 7.37 mW, rtl, mutants, coverage and the rest); failed gatesim, slack and
+electrical; open equiv and constrained:
+
+- slack: setup -31.9 ps at SS in func on 7 of 174 output endpoints, worst from
+  ``u_cluster_1/g_slot[9].u_module/bypass_enable`` to ``rt_e_out[36]``; hold +0.8 ps. The
+  earlier build passed at +11.2 ps.
+- electrical: 25 pins over the 0.32 ns slew limit at SS (worst 0.482 ns on
+  ``u_cluster_1/g_slot[10].u_module/_412_/B``), 22 at TT and 12 at FF, in both modes.
+- gatesim: the final netlist's runs from the third random start stopped in the settle
+  region on a loop with no delay (7 of 14 items), as the top's did: the tile bench left
+  ``test_mode`` low at power-up. The bench now holds it high until its first reset ends,
+  and gatesim then passed alone on the same tile (14 of 14 items, run clb_tile_gatesim).
+- equiv: the tool row was tried again with this version of the command, and the same 96
+  routing outputs are reported as different; ``make check-equiv-tile`` stands in.

@@ -414,7 +414,11 @@ module clb_tile_tb;
 
   assign rst_n = drive.rst_n;
   assign byp_en = drive.byp_en;
-  assign test_mode = drive.test_mode;
+  // test_mode is high from power-up to the end of the first reset, as the integration notes
+  // ask: a random power-up configuration can close a loop through a module's bypass, which
+  // oscillates until the first clock edge in reset clears the bypass enable
+  logic power_up = 1'b1;
+  assign test_mode = drive.test_mode | power_up;
   assign frm_sel = drive.frm_sel;
   assign frm_we = drive.frm_we;
   assign frm_re = drive.frm_re;
@@ -688,6 +692,7 @@ module clb_tile_tb;
       cycle();
     end
     drive.rst_n = 1'b1;
+    power_up = 1'b0;
   endtask
 
   task automatic load_frames(frame_list_t frames);

@@ -25,7 +25,11 @@ from its flow at c6a242f and its sign-off run at 71a5f79, the top's from its flo
 and the commits after it that this file names.
 
 The build machine was replaced after those runs, and both levels were built again from a
-clean checkout. Since then the top's grid halo is halved above and below the tiles (the
+clean checkout. The rebuilt tile routed clean after 28 detailed-route passes (4 h 25 min,
+run tile_route_6), and `signoff run` on it in full (run clb_tile_4) ended SIGNOFF FAIL:
+setup -31.9 ps on 7 routing outputs, 25 pins over the slew limit, and gate-level runs from
+one random start stopped on a power-up loop; the tile bench now holds `test_mode` high
+until its first reset ends, and gatesim then passed alone (runs/tile_route.rst). Since then the top's grid halo is halved above and below the tiles (the
 global-routed top now drops 0.741% on VSS, run top_ir_17), the fab_clk scan chains follow
 clock arrival after the tree (late hops 2,069 to 3, run top_route_17), each tile's clock pin
 has a buffer of its own, the tiles' scan inputs are declared as inserted, the fabric bench
@@ -56,7 +60,7 @@ routed top.
 | Static IR drop, fabric | 3% at 1.25 times peak in every instance | routed top of run 16: top grid 11.3% on VSS in the rows beside the tiles (open); with the halved grid halo, on the global-routed top: top grid 0.741%, worst u_tile_4 0.995% at peak and 1.244% at 1.25 times peak (default activity) | `make top-ir` (run 16; top_ir_17) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN, top FAIL | signoff clb_tile_3, clb_fabric_1 |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN (earlier build), FAIL (rebuilt tile); top FAIL | signoff clb_tile_3, clb_tile_4, clb_fabric_1 |
 
 ## Layout of the repository
 
