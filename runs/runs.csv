@@ -44,3 +44,4 @@ top_ir_17,clb_fabric,34189f6,global route (grid),,,,,,,,make top-ir on 5_1_grt.o
 tile_place_7,clb_tile,d012114,placement,7.5,0,-0.4,,,3537.5,26224,clean rebuild on the replaced machine; 3728 scan flops; SLVT 22.0%
 tile_route_6,clb_tile,d012114,detailed route,-33.5,-123,,0,0,4028,,clean rebuild: 28 detailed route passes in 4 h 25 min at eight threads (16494 4937 4601 1181 745 612 471 348 265 220 140 98 89 87 75 45 33 33 27 12 12 1 1 1 1 1 1 0 violations); GDS written; utilisation 58%; setup from the flow's final report
 clb_tile_4,clb_tile,d012114,sign-off,-31.9,,0.8,,0,3996.2,,signoff run in full on the rebuilt tile: SIGNOFF FAIL; failed gatesim (power-up loop from one random start), slack (7 routing outputs), electrical (25 slew pins); open equiv (tool row, tried again) and constrained; power 7.37 mW
+top_place_7,clb_fabric,3a628ac~,placement,-75.5,-8038,2.8,,,6020.7,39124,placement again with the routed rebuilt tile's views at six threads: -75.5 ps on tx_ready to tx_data; top_place_4's -25.4 ps on the same path is not reproduced on the replaced machine

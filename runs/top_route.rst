@@ -267,7 +267,10 @@ about half that in the earlier build). Those views carry 220 to 300 ps of clock 
 SS, some 50 ps above the routed tile's, so the tree was balanced to a slightly late tile.
 
 - Placement: setup -76.5 ps with ideal clocks, again on ``tx_ready`` into ``tx_data``
-  (top_place_4 had -25.4 ps on the same path with the routed tile's views).
+  (top_place_4 had -25.4 ps on the same path with the routed tile's views). Placed once
+  more with the rebuilt routed tile's views at six threads (top_place_7), it read -75.5 ps
+  on the same path, so top_place_4's figure is not reproduced on the replaced machine and
+  the tx path is over the -59 ps allowed at placement again.
 - Tree: the scan order took hops more than 20 ps into a later clock from 2,069 to 3 (the
   worst step from 288 to 32 ps). Hold repair was switched on for this run
   (``TOP_REPAIR_HOLD=1``): 3,568 endpoints missed hold before it; it inserted 433 hold

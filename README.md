@@ -46,7 +46,7 @@ routed top.
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +11.2 ps (SS), hold +4.9 ps (FF), both modes | signoff clb_tile_2 |
 | Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
 | Top clock tree | skew and latency reported | fab_clk 305 to 763 ps at FF (skew 458 ps, mean 479 ps), pclk skew 15.9 ps (open) | `make check-clocks` (top_route_16) |
-| Fabric clock, top, placed | WNS no worse than -59 ps at placement | -25.4 ps with ideal clocks, on tx_ready to the tx output register; -76.5 ps on the same path when rebuilt with the tile's post-tree views (open) | top_place_4, top_place_6 |
+| Fabric clock, top, placed | WNS no worse than -59 ps at placement | -25.4 ps with ideal clocks, on tx_ready to the tx output register; rebuilt on the replaced machine: -76.5 ps with the tile's post-tree views and -75.5 ps with the routed tile's views, on the same path (open) | top_place_4, top_place_6, top_place_7 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +77.5 ps (SS), hold -0.9 ps (FF), ideal clocks | `make top-flat-timing` (top_place_4) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -284 ps (SS, 158 endpoints, on tile outputs with slews over 1 ns), hold -427 ps (4,539 endpoints, most on scan hops); the tree spreads the top's registers over 458 ps at FF (open) | signoff clb_fabric_1 |
 | Top routing | no overflow, then GDS | global route 3,843 overflow in all (2,490 on M6); detailed route 491 violations after five passes; GDS written (open) | top_route_15, top_route_16 |
