@@ -22,7 +22,7 @@ TILE_FLOORPLAN_FROM ?= 2_1_floorplan
 TILE_PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 TILE_PLACE_FROM ?= 3_1_place_gp_skip_io
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-eco tile-gds tile-back
+.PHONY: tile-cts tile-grt tile-route tile-final tile-eco tile-eco-swap tile-gds tile-back
 .PHONY: tile-synth tile-floorplan tile-place tile-report tile-abstract tile-check tile-image tile-congestion tile-views
 
 tile-synth:
@@ -117,6 +117,24 @@ tile-eco:
 	  $(TILE_MAKE) run RUN_SCRIPT=$(TILE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TILE_RESULTS)/5_4_eco.odb
 	test -f $(TILE_RESULTS)/5_4_eco.sdc
+	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/6_1_fill.odb
+	cp $(TILE_RESULTS)/5_4_eco.sdc $(TILE_RESULTS)/6_1_fill.sdc
+	$(TILE_MAKE) do-6_final.sdc do-6_report
+
+# The same stage with threshold-voltage swaps alone for setup: no cell moves and no wire is
+# touched, so routing is skipped. The slew and hold repairs need the full stage.
+tile-eco-swap:
+	test -f $(TILE_RESULTS)/5_route.odb
+	rm -f $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/5_4_eco.sdc
+	rm -f $(TILE_RESULTS)/5_4_eco_swaps.txt
+	ECO_SOURCES=$(TILE_ROOT)/flow/clb_tile/adopt.tcl ECO_SWAP_ONLY=1 \
+	  $(TILE_MAKE) run RUN_SCRIPT=$(TILE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(TILE_RESULTS)/5_4_eco_swaps.txt
+	ECO_SWAPS=$(TILE_RESULTS)/5_4_eco_swaps.txt ECO_IN=$(TILE_RESULTS)/5_route.odb ECO_OUT=$(TILE_RESULTS)/5_4_eco.odb \
+	  openroad -exit -no_splash -threads $(TILE_THREADS) $(TILE_ROOT)/flow/common/eco_swap_apply.tcl \
+	  > $(TILE_WORK)/logs/asap7/clb_tile/base/5_4_eco_apply.log 2>&1 || exit 1
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE_RESULTS)/5_4_eco.sdc
+	test -f $(TILE_RESULTS)/5_4_eco.odb
 	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/6_1_fill.odb
 	cp $(TILE_RESULTS)/5_4_eco.sdc $(TILE_RESULTS)/6_1_fill.sdc
 	$(TILE_MAKE) do-6_final.sdc do-6_report

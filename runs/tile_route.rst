@@ -135,3 +135,47 @@ The first three passes each visit the whole tile, about 40 minutes at six thread
 route was stopped to give the cores to the top's detailed route. The ECO'd tile has not been
 routed to the end, extracted or signed off, and its timing and slew after routing are not
 known.
+
+tile_eco_3, a full route after the ECO, ran ``ECO_ROUTE_ITER=20 make tile-eco`` at six
+threads with the same repair. Its detailed route went from 1,954 violations after pass 0 to
+934 and 853 after passes 1 and 2, each pass about 20 minutes. The original route had taken
+28 passes to reach zero, so this one was stopped in pass 3.
+
+Threshold-voltage swaps alone (``make tile-eco-swap``)
+------------------------------------------------------
+
+Every setup miss of the routed tile is on the output paths from ``bypass_enable``. Moving a
+cell from the LVT to the SLVT flavour keeps its footprint and pins, so no wire needs to
+move. With ``ECO_SWAP_ONLY=1`` the stage lets the repair choose swaps only
+(``repair_timing -sequence vt_swap``). It checks that each swapped cell kept its place, its
+size and every pin shape, and writes the list to ``5_4_eco_swaps.txt``.
+``flow/common/eco_swap_apply.tcl`` then makes the swaps on ``5_route.odb`` in a session with
+only the database loaded, and checks that every net kept its wire.
+
+Two faults were found on the way:
+
+- Without an incremental global route open, the first swap crashed the session inside the
+  global router's database callback (signal 11 in ``GlobalRouter::addDirtyNet``).
+- With one open, the swapped cells' nets lost their wires. Sign-off's routing and lvs checks
+  of that database found 39 nets open, ``test_mode``, ``rt_e_out[5]`` and ``rt_e_out[36]``
+  among them (run clb_tile_5, stopped once this was seen). A bare session on the same
+  database swapped a cell and kept every wire, so the swaps are now made there.
+
+On the same occasion, the stage's extraction step was given a guard: before copying each
+routed wire aside, it drops any global-router wire still held in that slot. None was found
+on this database ("0 routed nets' global wires dropped").
+
+=========================================  ================  ================
+tile_eco_4 (swaps on tile_route_6)         before            after
+=========================================  ================  ================
+cells swapped, LVT to SLVT                 -                 17
+setup WNS, SS, extracted (flow's estimate)  -33.5 ps         +6.8 ps
+hold WNS (flow's estimate)                 -1.5 ps           -1.5 ps
+slew misses                                25                25 (test_mode)
+nets without a wire                        0                 0
+=========================================  ================  ================
+
+The 17 cells are the bypass-enable registers, NOR2, NAND2 and OA21 gates of slots 0, 1, 7, 9
+and 10 of cluster 1, and the output buffers of ``rt_e_out[5]`` and ``rt_e_out[36]``. The slew
+misses on ``test_mode`` need buffers, and those need the full stage and its route. They stay
+open.

@@ -188,3 +188,51 @@ net of a tile without its tree, counted against a top clock that is still ideal.
 tile has its tree and the top's tree is balanced to the tile's clock-pin latency, that
 delay is matched at the launching switch register. The hold figure has the same cause.
 Neither is a design miss at this stage, and neither is closed until both trees exist.
+
+Run 9: tx output registers beside the tx pins
+---------------------------------------------
+
+top_place_7 and top_place_8 missed the -59 ps allowed at placement on ``tx_ready`` into the
+tx output registers (-75.5 and -84.3 ps with ideal clocks). A scratch session on
+top_place_8 located the path's cells: the 256 output registers spread over the whole west
+strip (y from 17 to 382 um), following their entries, and the load enable ran from the
+``tx_ready`` pin at y = 200 um down to the stream control at (33, 12) um in the south strip
+and up again through five buffers of 60 to 100 ps each.
+
+``flow/clb_fabric/tx_region.tcl`` (sourced by ``scan_top.tcl`` after global placement, before
+the chains are stitched) now moves the output, valid, count and read-pointer registers and
+all the logic in front of the output registers' D pins, back to registers and ports, into a
+box of the west strip over the tx pins, in their placed order. The rest of the strip beside
+the tiles is pressed above and below the box in its order, and the box becomes an inclusive
+region for the legaliser; ``adopt.tcl`` adds the repair buffers that land in it to its group
+before each detailed placement. Two earlier forms failed and are kept here:
+
+- the box as a region from the floorplan on: the global placer counts every fixed cell of
+  the core, the tiles included, against a region's area (utilisation -0.416%) and diverged
+  at once (GPL-0304);
+- only the last three levels of logic in front of each D pin moved (scratch run top_place_9a):
+  the read pointer's selects stayed with the entries along the whole strip, the load enable's
+  buffer tree still reached from 47 to 361 um, and the placement read -200.7 ps.
+
+``make top-floorplan top-place TOP_WORK=build/top23 TOP_THREADS=8`` (top_place_9; the
+synthesis of top run 22 copied in, same RTL and scripts):
+
+=====================================  ==============  ==============
+Figure                                 top_place_8     top_place_9
+=====================================  ==============  ==============
+tx box (west strip)                    none            12.96 x 58.59 um at y = 171.2 um
+cells in the box                       -               263 registers, 3,222 in front
+top cells (no taps, no tiles)          39,056          40,767
+top cell area (um2)                    6,015.2         6,183.0
+setup WNS, slow, ideal clocks (ps)     -84.3           -49.2
+setup TNS, slow (ps)                   -7,340          -76.0
+hold WNS, fast (ps)                    +2.8            +2.8
+largest legalisation move (um)         -               38.1
+=====================================  ==============  ==============
+
+The worst path is now ``tx_ready`` into the count register (-49.2 ps), through the count's
+own next-state logic, which the box does not hold: its last gate drives 32 fF of wire to the
+register (198 ps of slew). The top also buffers ``test_mode`` at this placement: the design
+repair of the resize step runs with the port's case analysis lifted (``resize.tcl``), since
+design repair leaves a net under case analysis alone and the net reached the eight tiles
+unbuffered (3.99 ns of slew in run clb_fabric_2).

@@ -71,6 +71,10 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/tile_bands.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_top.tcl
+# test_mode's case analysis lifted for the placement's design repair (resize.tcl)
+export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/resize.tcl
+# repair buffers that land in the tx region join its group (adopt.tcl, tx_region.tcl)
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/adopt.tcl
 # The placement improver moved a switch register onto the edge tap of a row beside a tile
 # (DPL-0033), so the legal placement is kept as it is.
 export ENABLE_DPO = 0

@@ -1,5 +1,6 @@
 # After the top's tree: each tile's clock pin gets a buffer of its own beside the pin, the
-# fab_clk scan chains are put in order of clock arrival, and the shared post-tree steps
+# fab_clk scan chains are put in order of clock arrival, the tiles' clock pins are balanced
+# against the top's registers (tile_clocks.tcl), and the shared post-tree steps
 # (constraints read again, timing repair) follow.
 #
 # The tree builder hangs the tiles on its macro tree with the clock gates, and in top run 11
@@ -39,5 +40,9 @@ source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# each tile's clock pin balanced against the top registers' mean arrival (tile_clocks.tcl)
+estimate_parasitics -placement
+source [file join [file dirname [info script]] tile_clocks.tcl]
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]

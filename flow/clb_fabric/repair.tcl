@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] adopt.tcl]
 # Timing repair after the top's tree works on setup alone when TOP_REPAIR_HOLD is 0. Hold
 # repair on the first trees took 15,511 buffers (top run 8) and left global routing congested
 # over the tiles; with the constraints read twice after the tree it took 1,050 buffers for

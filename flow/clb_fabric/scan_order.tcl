@@ -1,6 +1,7 @@
 # After the top's tree: each fab_clk chain (0 to 7) is put in order of clock arrival, latest
 # first, so that no scan hop runs from an earlier clock to a later one, apart from the few
-# between registers of one leaf net.
+# between registers of one leaf net and the first hop: the register nearest the mean arrival
+# leads, since it reads the scan_in port.
 #
 # The chains were stitched by place after global placement (scan_top.tcl). The top's tree
 # spreads its registers' arrivals over a few hundred ps, and a hop from an early register
@@ -108,6 +109,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend order {*}$walked
     set here [::scan::centre [lindex $walked end]]
   }
+
+  # The first register reads scan_in, whose budget counts from the registers' mean clock
+  # arrival, and sign-off holds every port register within 5% of the period of that mean.
+  # Latest first put the chain's latest register there (port skew 212 ps in run
+  # clb_fabric_2), so the member nearest the mean goes first, and its one hop into the
+  # latest group is left to hold repair.
+  set mean [mean_clock_arrival fab_clk slow]
+  set first 0
+  set nearest 1e12
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set distance [expr {abs([::scan_order::arrival [lindex $order $index]] - $mean)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set first $index
+    }
+  }
+  set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
 
   # hops into a register clocked more than 20 ps later than the one before it, before and after
   set arrival {}

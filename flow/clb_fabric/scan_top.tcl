@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] .. common scan.tcl]
 
+# tx output registers moved beside the tx pins first, so that the chains follow them
+source [file join [file dirname [info script]] tx_region.tcl]
+
 # Chains 0 to 7 run on fab_clk from scan_in[t] through the top flops nearest tile t into the
 # tile's own scan_in[0]; the tile's chains 0 to 3 and the link to scan_out[t] are in the RTL.
 # Chain 8 holds every pclk flop. The reset synchronisers have no scan flop, so they stay out.

@@ -8,6 +8,9 @@
 #   ECO_ROUTE_ITER=N    detailed routing passes after the repair (default 10)
 #   ECO_SLEW_MARGIN=%   slew and capacitance margin of the design repair (default 10)
 #   ECO_UNCASE_PORTS    port=value items whose case analysis is lifted for design repair
+#   ECO_SWAP_ONLY=1     setup repair by threshold-voltage swaps alone, which keep every cell's
+#                       footprint and pins: the swaps are written to 5_4_eco_swaps.txt for
+#                       eco_swap_apply.tcl, and no wire is touched
 # The flow repairs with placement and global-route estimates only. At the top, repair after
 # global routing was skipped (top run 12), and the tile routing outputs' nets came out far
 # longer than estimated (setup -284 ps and 1,129 slew misses in run clb_fabric_1). The tile's
@@ -36,9 +39,19 @@ proc note {line} {
 # patches, after which the whole block fails DRC (41,019 markers in a 20 um square that had 9,
 # mostly on M2 and M3). Each wire is therefore kept as the net's global wire while extraction
 # runs, and put back afterwards.
+# A routed net may still hold the global router's wire in that slot; it is only a guide, and
+# keeping it there made the restore below put it in place of the detailed wire (39 nets
+# left open, run clb_tile_5, stopped), so it is dropped first.
 proc extract {stem} {
+  set dropped 0
   foreach net [$::block getNets] {
-    if {[$net getWire] eq "NULL" || [$net getGlobalWire] ne "NULL"} continue
+    if {[$net getWire] eq "NULL" || [$net getGlobalWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getGlobalWire]
+    incr dropped
+  }
+  note "extract: $dropped routed nets' global wires dropped"
+  foreach net [$::block getNets] {
+    if {[$net getWire] eq "NULL"} continue
     [odb::dbWire_create $net 1] append [$net getWire]
   }
   define_process_corner -ext_model_index 0 X
@@ -80,6 +93,55 @@ proc signature {} {
 extract 5_4_eco_before
 timing_note "routed, before repair"
 lassign [signature] insts_before nets_before
+
+# Swaps alone: the flavours of a cell share its layout but for the implant layers, so the
+# routed wires stay valid. Every changed instance is checked to have kept its place, its
+# size and its pins, and the stage ends without routing.
+# A swap marks the cell's nets dirty for the global router, which crashed (signal 11 in
+# GlobalRouter::addDirtyNet) unless an incremental global route was open, and with one open
+# the swapped cells' nets lost their wires (39 nets open, run clb_tile_5, stopped). This
+# session therefore only chooses the swaps and writes them to 5_4_eco_swaps.txt;
+# eco_swap_apply.tcl makes them on the routed database in a session with no router loaded.
+if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
+  if {[info exists ::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -verbose
+  lassign [signature] insts_after nets_after
+  if {$nets_after ne $nets_before} { error "eco: the swaps changed the nets" }
+  set swapped 0
+  set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+  dict for {name shape} $insts_after {
+    if {![dict exists $insts_before $name]} { error "eco: the swaps added $name" }
+    lassign [dict get $insts_before $name] location orient master
+    lassign $shape new_location new_orient new_master
+    if {$new_location ne $location || $new_orient ne $orient} { error "eco: the swaps moved $name" }
+    if {$new_master eq $master} continue
+    set old [[ord::get_db] findMaster $master]
+    set new [[ord::get_db] findMaster $new_master]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "eco: $name went from $master to $new_master, another size"
+    }
+    foreach mterm [$old getMTerms] {
+      set other [$new findMTerm [$mterm getName]]
+      if {$other eq "NULL"} { error "eco: $new_master has no pin [$mterm getName]" }
+      set a [lmap box [[lindex [$mterm getMPins] 0] getGeometry] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+      set b [lmap box [[lindex [$other getMPins] 0] getGeometry] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+      if {$a ne $b} { error "eco: pin [$mterm getName] differs between $master and $new_master" }
+    }
+    note "swap: $name $master -> $new_master"
+    puts $swaps [list $name $new_master]
+    incr swapped
+  }
+  close $swaps
+  note "swaps: $swapped cells chosen"
+  timing_note "after the swaps, as estimated in this session"
+  close $report
+  exit 0
+}
 
 # the global router's layers and adjustments, as the flow set them for the first route
 if {[info exists ::env(FASTROUTE_TCL)]} {
