@@ -62,8 +62,8 @@ clb_fabric_2,clb_fabric,1cea691~,sign-off,-314.6,,-134.6,,2144,7469.8,49276,sign
 clb_fabric_equiv,clb_fabric,1cea691~,sign-off (equiv and rtl),,,,,,,,signoff run --only equiv and rtl on top run 22 with the tiles' scan_in pins held low for the comparison: both pass (6 of 7 and 7 of 8 items; the failing item in each is the stale pending row); 166 of 28807 compare points rest on 20000 random cycles
 top_flat_22,fabric,5569c87,detailed route (flat),18.5,,-259.5,,,,,make flat-timing-final (func): boundary paths setup +18.5 ps and hold -259.5 ps at SS and +390.4 ps and -165.4 ps at FF; arrival spread 276.8 ps at SS (152.3 ps among top boundary registers); shift run on its own: hold -81.8 ps at SS and -62.6 ps at FF; setup +414.9 ps
 handoff_22,fabric,7119c6b,hand-off,,,,,,,,make views from tile_route_6 and top run 22: tile GDS LEF Liberty (three corners) netlist SPEF SDC and grid; top GDS netlist SPEF SDC sources and grid (M5 to M9 straps and vias listed)
-tile_eco_3,clb_tile,bef7bde~,ECO,-33.5,-123,-1.5,,853,,,ECO_ROUTE_ITER=20 make tile-eco at six threads: same repair as tile_eco_2; detailed routing 1954 934 853 violations after passes 0 to 2 (about 20 minutes a pass); stopped in pass 3
-top_place_9a,clb_fabric,bef7bde~,placement,-200.7,-24375,2.8,,,6126.6,40067,scratch: tx output registers and the last three levels in front of their D pins moved beside the tx pins after global placement; the read pointer's selects stayed with the entries and the load enable's buffer tree still reached from 47 to 361 um; not kept
-top_place_9,clb_fabric,bef7bde~,placement,-49.2,-76,2.8,,,6183.0,40767,make top-floorplan top-place (TOP_WORK=build/top23): tx output valid count and read-pointer registers and all 3222 cells in front of the output registers moved into a 12.96 x 58.59 um box of the west strip over the tx pins (tx_region.tcl); test_mode buffered by the resize step's design repair (1972 buffers in 1004 nets against 261 in 43 for top_place_8); worst tx_ready into the count register (ideal clocks)
-clb_tile_5,clb_tile,bef7bde~,sign-off,,,,,,,,signoff run on the first swap ECO database: routing and lvs found 39 nets open (the swapped cells' nets had lost their wires with an incremental global route open); stopped; not a result
-tile_eco_4,clb_tile,bef7bde~,ECO,6.8,0,-1.5,,,,,make tile-eco-swap on tile_route_6: 17 cells LVT to SLVT chosen by repair_timing -sequence vt_swap and made by eco_swap_apply.tcl on 5_route.odb with every wire kept; setup -33.5 to +6.8 ps with extracted parasitics (flow's estimate); final report setup +6.76 ps hold -1.55 ps; slew misses on test_mode (25) left
+tile_eco_3,clb_tile,cd96d46,ECO,-33.5,-123,-1.5,,853,,,ECO_ROUTE_ITER=20 make tile-eco at six threads: same repair as tile_eco_2; detailed routing 1954 934 853 violations after passes 0 to 2 (about 20 minutes a pass); stopped in pass 3
+top_place_9a,clb_fabric,cd96d46,placement,-200.7,-24375,2.8,,,6126.6,40067,scratch: tx output registers and the last three levels in front of their D pins moved beside the tx pins after global placement; the read pointer's selects stayed with the entries and the load enable's buffer tree still reached from 47 to 361 um; not kept
+top_place_9,clb_fabric,cd96d46,placement,-49.2,-76,2.8,,,6183.0,40767,make top-floorplan top-place (TOP_WORK=build/top23): tx output valid count and read-pointer registers and all 3222 cells in front of the output registers moved into a 12.96 x 58.59 um box of the west strip over the tx pins (tx_region.tcl); test_mode buffered by the resize step's design repair (1972 buffers in 1004 nets against 261 in 43 for top_place_8); worst tx_ready into the count register (ideal clocks)
+clb_tile_5,clb_tile,cd96d46,sign-off,,,,,,,,signoff run on the first swap ECO database: routing and lvs found 39 nets open (the swapped cells' nets had lost their wires with an incremental global route open); stopped; not a result
+tile_eco_4,clb_tile,cd96d46,ECO,6.8,0,-1.5,,,,,make tile-eco-swap on tile_route_6: 17 cells LVT to SLVT chosen by repair_timing -sequence vt_swap and made by eco_swap_apply.tcl on 5_route.odb with every wire kept; setup -33.5 to +6.8 ps with extracted parasitics (flow's estimate); final report setup +6.76 ps hold -1.55 ps; slew misses on test_mode (25) left
