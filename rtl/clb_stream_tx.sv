@@ -97,9 +97,17 @@ module clb_stream_tx (
   // output register
   // pop follows tx_ready in the same cycle, and a clock gate's clock arrives a quarter period
   // ahead of the registers, so the enable goes to the D inputs instead.
+  // The selected entry is a kept net of its own, so that synthesis cannot fold pop into the
+  // entry multiplexers: tx_ready then reaches only the output registers' own enable
+  // multiplexers, which the floorplan keeps beside the tx pins, while the entries and their
+  // multiplexers stay with the data that they take.
+  (* keep *) logic [255:0] read_data;
+
+  assign read_data = entry_data[read_pointer];
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      tx_data <= entry_data[read_pointer];
+      tx_data <= read_data;
     end
   end
 

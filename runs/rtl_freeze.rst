@@ -16,6 +16,21 @@ f7f5c88     tx output register loads through     the top's tree put the output c
                                                  by 150 ps (top run 4)
 ==========  ===================================  ==============================================
 
+Later changes
+-------------
+
+==========  ===================================  ==============================================
+Commit      Change                               Called for by
+==========  ===================================  ==============================================
+(this one)  the selected tx entry is a kept net  top_place_9 met the placement bound with the
+            (``read_data``) between the entry    output registers' whole input logic beside the
+            multiplexers and the output          tx pins (-49.2 ps), but synthesis had folded
+            registers' enable multiplexers       the tx_ready load enable into the entry
+                                                 multiplexers, so the 1,536 entry nets ran into
+                                                 that box and global routing overflowed by
+                                                 295,351 (top route 23)
+==========  ===================================  ==============================================
+
 The tile RTL did not change in this pass. Its last change, the registered bypass enable and
 the test_mode port, came from the placement runs (runs/tile_place.rst).
 
