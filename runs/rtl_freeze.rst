@@ -22,7 +22,7 @@ Later changes
 ==========  ===================================  ==============================================
 Commit      Change                               Called for by
 ==========  ===================================  ==============================================
-(this one)  the selected tx entry is a kept net  top_place_9 met the placement bound with the
+29cf8e0     the selected tx entry is a kept net  top_place_9 met the placement bound with the
             (``read_data``) between the entry    output registers' whole input logic beside the
             multiplexers and the output          tx pins (-49.2 ps), but synthesis had folded
             registers' enable multiplexers       the tx_ready load enable into the entry

@@ -67,3 +67,9 @@ top_place_9a,clb_fabric,cd96d46,placement,-200.7,-24375,2.8,,,6126.6,40067,scrat
 top_place_9,clb_fabric,cd96d46,placement,-49.2,-76,2.8,,,6183.0,40767,make top-floorplan top-place (TOP_WORK=build/top23): tx output valid count and read-pointer registers and all 3222 cells in front of the output registers moved into a 12.96 x 58.59 um box of the west strip over the tx pins (tx_region.tcl); test_mode buffered by the resize step's design repair (1972 buffers in 1004 nets against 261 in 43 for top_place_8); worst tx_ready into the count register (ideal clocks)
 clb_tile_5,clb_tile,cd96d46,sign-off,,,,,,,,signoff run on the first swap ECO database: routing and lvs found 39 nets open (the swapped cells' nets had lost their wires with an incremental global route open); stopped; not a result
 tile_eco_4,clb_tile,cd96d46,ECO,6.8,0,-1.5,,,,,make tile-eco-swap on tile_route_6: 17 cells LVT to SLVT chosen by repair_timing -sequence vt_swap and made by eco_swap_apply.tcl on 5_route.odb with every wire kept; setup -33.5 to +6.8 ps with extracted parasitics (flow's estimate); final report setup +6.76 ps hold -1.55 ps; slew misses on test_mode (25) left
+top_route_23,clb_fabric,cd96d46,clock tree,-124.7,-646,-93.4,,,,,top_place_9 through the tree with tile_clocks.tcl: tile pins within -3.4 to +12.4 ps of their aim in the hook (13 cells added) but 419 to 522 ps against an aim of 445 ps when read again afterwards; registers p5 to p95 578 to 835 ps at SS; 4085 hold endpoints before repair (-427.6 ps); worst setup u_switch_5.switched[70] and hold on scan inputs (scratch session on 4_cts.odb); a first attempt with sink clusters of 10 within 20 um stopped on EST-0104 in the hook and gave the frames' gated nets no leaf buffers
+top_route_23g,clb_fabric,cd96d46,global route,,,,295351,,,,global route of top_route_23: 295351 overflow (M3 82399 M7 70516 M5 62723 M6 50838) against 10755 for top run 22; the 1536 entry nets run into the tx box; stopped before detailed routing
+clb_tile_6,clb_tile,cd96d46,sign-off,8.4,,0.8,,,3996.2,,signoff run in full on tile_eco_4 (swaps on tile_route_6): SIGNOFF FAIL; 22 checks pass (routing lvs drc gatesim mutants ir power clocks among them); slack failed only on its stale pending row; open equiv (tool row) electrical (test_mode slew 25 pins) constrained (loop cuts); power 7.38 mW
+clb_tile_6_slack,clb_tile,cd96d46,sign-off (slack),8.4,,0.8,,,,,signoff run --only slack on tile_eco_4 with the stale row removed: 30 of 30 items pass (setup +8.4 ps at SS and hold +0.8 ps)
+function_top_read_data,clb_fabric,29cf8e0,function,,,,,,,,make function-top with the tx entry kept as its own net (read_data): lock design bench (15 of 15) and mutants (2 of 2) pass; bench runs 44 s in all (over the 40 s aim); the survivors are those listed in doc/verification.rst
+top_place_10,clb_fabric,29cf8e0~,placement,14.1,0,2.6,,,6059.1,39628,make top-floorplan top-place (TOP_WORK=build/top24) with read_data kept in the RTL: members recorded at the floorplan (264 registers 664 cells); 28 placer buffers between members removed; 583 cells moved into the 12.96 x 56.16 um box; the load enable's 516 loads given a two-level tree of 47 buffers before design repair (tx_tree.tcl); worst u_tile_3/rt_w_out[40] into u_sinks.switched[40] (ideal clocks); earlier attempts stopped (0 of 256 read_data nets found after placement) -579.9 ps (placer buffers left) and -269.9 ps (design repair's chain of 15 buffers)

@@ -26,10 +26,10 @@ clb_tile,core_area_um2,6915.59
 clb_tile,die_area_um2,7279.5
 clb_tile,excepted_endpoints,0
 clb_tile,exceptions,6
-clb_tile,hold_slack_ns,0.000846
+clb_tile,hold_slack_ns,0.000821
 clb_tile,period_ns,1.176
-clb_tile,power_mw,7.37452
-clb_tile,setup_slack_ns,-0.031902
+clb_tile,power_mw,7.37577
+clb_tile,setup_slack_ns,0.008352
 clb_tile,synth_cells,25621
 clb_tile,timed_endpoints,15406
 clb_tile,wire_length_um,165667

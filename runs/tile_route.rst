@@ -179,3 +179,10 @@ The 17 cells are the bypass-enable registers, NOR2, NAND2 and OA21 gates of slot
 and 10 of cluster 1, and the output buffers of ``rt_e_out[5]`` and ``rt_e_out[36]``. The slew
 misses on ``test_mode`` need buffers, and those need the full stage and its route. They stay
 open.
+
+Sign-off of the swapped tile (run clb_tile_6, ``signoff run signoff/clb_tile.toml -j 4
+--record``) ended SIGNOFF FAIL with 22 checks passing, routing, lvs, drc, gatesim, mutants,
+ir and clocks among them. Setup is +8.4 ps and hold +0.8 ps. The slack check failed only on
+its pending row, which no longer had anything to cover; that row is removed, and the slack
+check alone then passed 30 of 30 items (run clb_tile_6_slack). Still open: equiv (the tool
+row), electrical (the 25 ``test_mode`` pins) and constrained (the timer's loop cuts).

@@ -236,3 +236,64 @@ register (198 ps of slew). The top also buffers ``test_mode`` at this placement:
 repair of the resize step runs with the port's case analysis lifted (``resize.tcl``), since
 design repair leaves a net under case analysis alone and the net reached the eight tiles
 unbuffered (3.99 ns of slew in run clb_fabric_2).
+
+Global routing of top_place_9, after the tree (top route 23), overflowed by 295,351 against
+10,755 for top run 22. Synthesis had folded the ``tx_ready`` load enable into the entry
+multiplexers, so the box held those multiplexers too, and all 1,536 entry nets ran along
+the west strip into it (runs/top_route.rst).
+
+Run 10: only the enable logic beside the tx pins
+------------------------------------------------
+
+The RTL now keeps the selected entry as a net of its own (``read_data``, runs/rtl_freeze.rst).
+The box then holds the output, valid, count, read-pointer and ready-source registers, the
+output registers' enable multiplexers and the load enable from ``tx_ready`` back to the
+``read_data`` nets, and the last eight levels in front of the control registers. The entry
+multiplexers stay with the entries. Synthesis gave 35,879 cells against 34,831, since the
+multiplexers are no longer shared with the enable.
+
+Four attempts, all ``make top-floorplan top-place TOP_WORK=build/top24`` or its later
+steps:
+
+==========================================================  ============  ============
+Attempt                                                     Setup (ps)    TNS (ps)
+==========================================================  ============  ============
+members found after global placement                        stopped       -
+members found at the floorplan, moved after placement       -579.9        -108,999
+the placer's own buffers between members removed            -269.9        -14,615
+the load enable given a tree before design repair           +14.1         0
+==========================================================  ============  ============
+
+- First attempt: the timing-driven global placer keeps its buffering and then removes and
+  inserts thousands of buffers. The merged nets lost the ``read_data`` names, and the
+  search found 0 of 256. The members are now found at the floorplan, on the synthesised
+  netlist, written to ``tx_region_members.txt`` in the results, and read back after global
+  placement. 583 of the 664 recorded cells in front of the registers were still there, with
+  all 264 registers.
+- Second attempt: the placer's buffers on the load enable stood where the members had been.
+  The net ran from the box out to y = 12 and 352 um and back, and ``tx_ready``'s port buffer
+  stood at y = 30 um. The 28 buffers between members, or between ``tx_ready`` and the
+  members, are now removed once the members have moved.
+- Third attempt: the resize step's design repair fixed the enable's load and slew with a
+  chain of 15 buffers of about 47 ps each across the box (``tx_ready`` into ``tx_data[236]``).
+  ``tx_tree.tcl``, run before design repair, now gives each tx-region net with more than 32
+  loads a tree. Its loads are grouped by place, 12 to a buffer. The enable net got 47
+  buffers on two levels for 516 loads.
+
+With all four fixes the placement meets timing with ideal clocks. The worst path is now a
+tile's routing output into a sink-switch register (``u_tile_3/rt_w_out[40]`` into
+``u_sinks.switched[40]``, +14.1 ps):
+
+=====================================  ==============  ==============  ==============
+Figure                                 top_place_8     top_place_9     top_place_10
+=====================================  ==============  ==============  ==============
+top cells synthesised                  34,831          34,831          35,879
+top cells placed (no taps, no tiles)   39,056          40,767          39,628
+top cell area (um2)                    6,015.2         6,183.0         6,059.1
+setup WNS, slow, ideal clocks (ps)     -84.3           -49.2           +14.1
+setup TNS, slow (ps)                   -7,340          -76.0           0
+hold WNS, fast (ps)                    +2.8            +2.8            +2.6
+buffers added by the resize step       261 in 43       1,972 in 1,004  746 in 308
+                                       nets            nets            nets, after
+                                                                       47 tree buffers
+=====================================  ==============  ==============  ==============

@@ -424,3 +424,50 @@ With the tiles' scan inputs held low for the comparison instead (they are read o
 shift mode), ``signoff run --only equiv,rtl`` on the same database passed both checks (run
 clb_fabric_equiv); 166 of 28,807 compare points rest on 20,000 random cycles rather than a
 proof.
+
+Fourth pass: tile clock feeds, and the tx box's cost in routing
+----------------------------------------------------------------
+
+``flow/clb_fabric/tile_clocks.tcl`` now runs in the top's post-tree hook, after each tile's
+clock buffer is in place. It aims each tile's clock pin at the registers' mean arrival less
+the middle of the tile view's insertion delay (224.2 ps at SS). A tile's feed moves to the
+tree net within 60 um whose arrival puts the pin nearest its aim. A late tile with no such
+net gets a chain of repeaters from an earlier net, and an early one gets delay buffers.
+
+On top run 22's tree, in a scratch session, the pins went from -63.8 to +182.2 ps about the
+aim to -6.5 to +8.1 ps in two rounds (11 cells), and setup there went from -178.3 to
+-75.3 ps. Chained repeaters cost more than a straight line predicts, because the legaliser
+moves them out of the tiles. A chain of three predicted at 3 ps from the aim came out 170 ps
+late, so the estimate is now 45 ps a stage, and later rounds correct the rest.
+
+In the same hook, sink clusters of at most 10 within 20 um were tried for the clock slew of
+the frames' gated nets. The builder still gave those nets no leaf buffers. It did deepen the
+register tree (251 leaf buffers against 154), and its mean arrival rose to 751.6 ps. That
+session then stopped on EST-0104 (inconsistent parasitics state) at a ``global_connect``
+after reconnections alone. The clusters were dropped, and ``global_connect`` now runs only
+in rounds that add cells.
+
+Top run 23 took top_place_9 (the tx box) through the tree:
+
+================================================  ==========================================
+Figure (scratch session on 4_cts.odb, SS)         Value
+================================================  ==========================================
+tile pins about their aim, in the hook            -3.4 to +12.4 ps (13 cells)
+tile pins, read again on the saved tree           419 to 522 ps, against 445 ps
+registers, 5th to 95th percentile                 578 to 835 ps
+hold endpoints before repair                      4,085 (-427.6 ps)
+setup after repair                                -124.7 ps (u_switch_5.switched[70])
+hold after repair                                 -93.4 ps (scan inputs of frame registers)
+================================================  ==========================================
+
+The saved tree does not keep the hook's balance: read again, the pins spread over 103 ps.
+The cause was not found. The tree's register spread is the larger problem, and it also sets
+the scan chains' first hop: with the register nearest the mean at the head of each chain,
+the hop into the latest group is 279 to 454 ps.
+
+Global routing then ended with 295,351 overflow (M3 82,399, M7 70,516, M5 62,723, M6
+50,838), against 10,755 for run 22. The tx box holds the whole input logic of the output
+registers, because synthesis folded the tx_ready enable into the entry multiplexers, so all
+1,536 entry nets run along the west strip into the box. The run was stopped before detailed
+routing. The RTL now keeps the selected entry as a net of its own (``read_data``), the box
+stops at those nets, and the entry multiplexers stay with the entries (runs/rtl_freeze.rst).

@@ -44,3 +44,8 @@ foreach origin [dict get $plan origins] {
     [expr {$x - $halo_x}] [expr {$y - $halo_y}] \
     [expr {$x + $tile_width + $halo_x}] [expr {$y + $tile_height + $halo_y}]]
 }
+
+# the tx output registers' members, moved beside the tx pins after global placement
+set ::tx_region_record 1
+source [file join [file dirname [info script]] tx_region.tcl]
+set ::tx_region_record 0

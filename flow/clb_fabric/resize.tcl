@@ -12,3 +12,6 @@ if {[info commands ::fabric_repair_design_helper] eq ""} {
     set_case_analysis 0 [get_ports test_mode]
   }
 }
+
+# the tx region's high-fanout nets get trees before design repair (tx_tree.tcl)
+source [file join [file dirname [info script]] tx_tree.tcl]

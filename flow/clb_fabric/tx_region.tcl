@@ -8,7 +8,12 @@
 # box of the west strip over the tx pins; the entries stay free, since their paths into the
 # output registers have the whole cycle.
 #
-# Sourced by scan_top.tcl after global placement, before the chains are stitched by location.
+# The members are found at the floorplan (floorplan.tcl sets ::tx_region_record), on the
+# synthesised netlist, and written to tx_region_members.txt in the results: the timing-driven
+# global placer keeps its buffering and then removes and inserts thousands of buffers, and
+# the merged nets lost the kept read_data names that bound the search (0 of 256 found at that
+# point in top_place_10's first attempt). After global placement, scan_top.tcl sources this
+# file again to move them, before the chains are stitched by location.
 # The global placer cannot take the box as a region: it counts every fixed cell of the core,
 # the tiles included, against a region's area, and diverged at once (GPL-0304 with a
 # utilisation of -0.4%). So the members are moved into the box after global placement, in
@@ -22,22 +27,6 @@ set tx_density 0.5
 # levels of logic in front of the output registers, at most
 set tx_cone_depth 16
 
-# members: the output, valid, count and read pointer registers of the tx buffer
-set members {}
-foreach inst [$block getInsts] {
-  # odb keeps the bit's brackets escaped in the flat names
-  if {[regexp {^u_stream_tx\.(tx_data|tx_valid|count|read_pointer)(\\?\[|\$)} [$inst getName]]} {
-    dict set members [$inst getName] $inst
-  }
-}
-set registers [dict size $members]
-if {$registers < 256 + 1 + 3 + 3} { error "tx region: found $registers tx buffer registers, expected at least 263" }
-
-# and all the logic in front of the output registers' D pins, back to registers and ports:
-# the multiplexers, the read pointer's selects and the load enable from tx_ready, which drives
-# all of them. With only the last three levels in front of each D pin, the selects' first
-# level stayed with the entries along the whole strip, and the enable's buffer tree still
-# reached from 47 to 361 um (-200.7 ps at placement, scratch run top23a).
 proc tx_driver {net} {
   if {$net eq "NULL"} { return "" }
   foreach iterm [$net getITerms] {
@@ -50,31 +39,142 @@ proc tx_combinational {inst} {
   if {[$master isSequential] || [$master getType] ne "CORE"} { return 0 }
   return [expr {![string match ICG* [$master getName]]}]
 }
-set frontier {}
-dict for {name inst} $members {
-  if {![string match {u_stream_tx.tx_data*} $name]} continue
-  set d [$inst findITerm D]
-  if {$d eq "NULL"} { error "tx region: $name has no D pin" }
-  set driver [tx_driver [$d getNet]]
-  if {$driver ne "" && [tx_combinational $driver]} { lappend frontier $driver }
-}
-set cone 0
-for {set level 0} {$level < $tx_cone_depth && [llength $frontier]} {incr level} {
-  set next {}
-  foreach inst $frontier {
-    if {[dict exists $members [$inst getName]]} continue
-    dict set members [$inst getName] $inst
-    incr cone
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set driver [tx_driver [$iterm getNet]]
-      if {$driver ne "" && [tx_combinational $driver]} { lappend next $driver }
+
+set tx_members_file [file join $::env(RESULTS_DIR) tx_region_members.txt]
+if {[info exists ::tx_region_record] && $::tx_region_record} {
+  # members: the output, valid, count and read pointer registers of the tx buffer
+  set members {}
+  foreach inst [$block getInsts] {
+    # odb keeps the bit's brackets escaped in the flat names
+    if {[regexp {^u_stream_tx\.(tx_data|tx_valid|count|read_pointer|source_ready)(\\?\[|\$)} [$inst getName]]} {
+      dict set members [$inst getName] $inst
     }
   }
-  set frontier $next
+  set registers [dict size $members]
+  if {$registers < 256 + 1 + 3 + 3 + 1} { error "tx region: found $registers tx buffer registers, expected at least 264" }
+
+  # and the logic in front of their D pins: for the output registers, their enable
+  # multiplexers and the load enable from tx_ready back to registers and ports, up to the kept
+  # read_data nets of the RTL, behind which the entry multiplexers stay with the entries; for the
+  # control registers and the ready source, the last eight levels. All the logic back to the entries, moved in with
+  # synthesis folding the enable into the entry multiplexers, met the placement's bound
+  # (-49.2 ps, top_place_9) but brought 1,536 entry nets into the box and left global routing
+  # with 295,351 overflow against 10,755 (top route 23).
+  set cone 0
+  set boundary {}
+  foreach {pattern depth} [list {u_stream_tx.tx_data*} $tx_cone_depth {u_stream_tx.[cr][oe]*} 8 {u_stream_tx.tx_valid*} 8 {u_stream_tx.source_ready*} 8] {
+    set frontier {}
+    dict for {name inst} $members {
+      if {![string match $pattern $name] || ![[$inst getMaster] isSequential]} continue
+      set d [$inst findITerm D]
+      if {$d eq "NULL"} { error "tx region: $name has no D pin" }
+      set driver [tx_driver [$d getNet]]
+      if {$driver ne "" && [tx_combinational $driver]} { lappend frontier $driver }
+    }
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+      set next {}
+      foreach inst $frontier {
+        if {[dict exists $members [$inst getName]]} continue
+        dict set members [$inst getName] $inst
+        incr cone
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set net [$iterm getNet]
+          if {$net eq "NULL"} continue
+          if {[regexp {^u_stream_tx\.read_data} [$net getName]]} {
+            dict set boundary [$net getName] 1
+            continue
+          }
+          set driver [tx_driver $net]
+          if {$driver ne "" && [tx_combinational $driver]} { lappend next $driver }
+        }
+      }
+      set frontier $next
+    }
+    if {$pattern eq {u_stream_tx.tx_data*} && [llength $frontier]} {
+      error "tx region: the logic in front of the output registers is deeper than $depth levels"
+    }
+  }
+  if {[dict size $boundary] != 256} {
+    error "tx region: reached [dict size $boundary] of the 256 kept read_data nets in front of the output registers"
+  }
+  if {$cone < 256} { error "tx region: only $cone cells in front of the output registers' D pins" }
+  set channel [open $tx_members_file w]
+  dict for {name inst} $members { puts $channel $name }
+  close $channel
+  utl::info FLW 930 "tx region: $registers registers and $cone cells in front of them recorded in $tx_members_file."
+  return
 }
-if {[llength $frontier]} { error "tx region: the logic in front of the output registers is deeper than $tx_cone_depth levels" }
-if {$cone < 256} { error "tx region: only $cone cells in front of the output registers' D pins" }
+
+# after global placement: the recorded members that are still in the design
+if {![file exists $tx_members_file]} { error "tx region: no $tx_members_file; the floorplan records it" }
+set channel [open $tx_members_file]
+set names [split [string trim [read $channel]] \n]
+close $channel
+set members {}
+set registers 0
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  dict set members $name $inst
+  if {[[$inst getMaster] isSequential]} { incr registers }
+}
+set cone [expr {[dict size $members] - $registers}]
+if {[dict size $members] < 0.9 * [llength $names]} {
+  error "tx region: only [dict size $members] of the [llength $names] recorded members are left after global placement"
+}
+
+# Buffers that the timing-driven global placer kept between members, or between the
+# tx_ready port and the members, stand where the members were: the load enable's tree ran
+# from the box out to y = 12 and 352 um and back (-540 ps, top_place_10's second attempt).
+# They are removed, and the resize step's design repair buffers the nets again from the
+# members' new places.
+proc tx_is_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match HB* $name]}]
+}
+proc tx_source_ok {inst members} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "tx_ready"} { return 1 }
+    }
+    set driver [tx_driver $net]
+    if {$driver eq ""} { return 0 }
+    if {[dict exists $members [$driver getName]]} { return 1 }
+    if {![tx_is_buffer $driver]} { return 0 }
+    set inst $driver
+  }
+  return 0
+}
+proc tx_loads_ok {inst members depth} {
+  if {$depth > 32} { return 0 }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  set any 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set any 1
+    if {[dict exists $members [$load getName]]} continue
+    if {![tx_is_buffer $load] || ![tx_loads_ok $load $members [expr {$depth + 1}]]} { return 0 }
+  }
+  return $any
+}
+set stale {}
+foreach inst [$block getInsts] {
+  if {[dict exists $members [$inst getName]] || ![tx_is_buffer $inst] || [$inst isFixed]} continue
+  if {[tx_source_ok $inst $members] && [tx_loads_ok $inst $members 0]} { lappend stale [$inst getName] }
+}
+if {[llength $stale]} {
+  remove_buffers {*}$stale
+}
+set kept 0
+foreach name $stale {
+  if {[$block findInst $name] ne "NULL"} { incr kept }
+}
+utl::info FLW 929 "tx region: [llength $stale] buffers between members or from tx_ready to them, [expr {[llength $stale] - $kept}] removed, $kept kept by the resizer."
 
 # the box: the west strip between the core's edge and the tiles' halo, centred on the tx pins,
 # as tall as the members need at the given density, and never shorter than the pins' span

@@ -15,36 +15,39 @@ channels) is in runs/clb_fabric_routed.png.
 
 The design is **not signed off**. Both levels have been through the full flow to GDS and
 `signoff run` in full. The tile rebuilt on the replaced machine routed clean after 28
-detailed-route passes (run tile_route_6), and its sign-off (run clb_tile_4) ended SIGNOFF
-FAIL on setup -31.9 ps at 7 routing outputs, 25 pins over the slew limit (all on the
-`test_mode` net, which the constraints hold by case analysis, so the flow never buffered it)
-and a power-up loop in gate-level simulation that the bench now avoids. The ECO stage
-(`make tile-eco`) resizes 14 cells for +5.2 ps at the routed parasitics and buffers that
-net, but its detailed route was stopped in its second pass (run tile_eco_2), so neither fix
-has been routed or signed off. RTL freeze is declared in
-runs/rtl_freeze.rst at commit f7f5c88.
+detailed-route passes (run tile_route_6). The swap-only ECO stage (`make tile-eco-swap`)
+then moved 17 cells on its output paths from LVT to SLVT without touching a wire. Its
+sign-off (run clb_tile_6) passes routing, LVS, DRC, gate-level simulation, mutants, IR drop
+and clocks, with setup at +8.4 ps and hold at +0.8 ps. Three items remain open: 25 pins
+over the slew limit, all on the `test_mode` net (the constraints hold it by case analysis,
+so the flow never buffered it, and the full ECO's route did not converge in the time given);
+the equivalence tool row; and the timer's own loop cuts. RTL freeze is declared in
+runs/rtl_freeze.rst at commit f7f5c88, with one later change listed there: the selected tx
+entry is now a kept net.
 
-The top was floorplanned, placed, given its tree, routed and streamed to GDS again with
-the current flow (runs top_place_8 and top_route_22), after two faults were found in it:
-the top's M6 supply pairs ran across every tile (the router's abstract shows no M6
-obstruction), and the constraints read after the tree took their reference register from
-ideal clock arrivals, 88 ps after the mean. Its tree is still the main problem: the
-registers spread over about 200 ps at the slow corner and one tile's clock pin arrives 250
-ps after another's, so hold repair took 1,050 buffers and setup misses on that tile's
-routing outputs. Its full sign-off (run clb_fabric_2) ended SIGNOFF FAIL with routing,
-DRC, LVS, slack, clock and electrical misses open, while gate-level simulation, crossings,
-mutants, coverage, IR drop and power pass, and equivalence with the RTL and the synthesised
-netlist passed in a run of its own once the tiles' scan inputs were held low for the
-comparison (run clb_fabric_equiv, runs/top_route.rst). Every open item is listed in `signoff/pending` with its figure.
+The top's last full route and sign-off is run 22 (clb_fabric_2, SIGNOFF FAIL). Routing, DRC,
+LVS, slack, clock and electrical misses are open there, while gate-level simulation,
+crossings, mutants, coverage, IR drop and power pass (runs/top_route.rst). Since then:
+
+- The tx output registers and their enable logic are moved beside the tx pins after global
+  placement. With the whole input logic moved, placement met the -59 ps bound (-49.2 ps,
+  top_place_9), but global routing overflowed by 295,351 (top route 23). The RTL now keeps
+  the selected entry as a net of its own, so that only the enable logic moves; the
+  placement with that change is in runs/top_place.rst.
+- The tiles' clock pins are balanced against the registers' mean arrival after the tree
+  (`tile_clocks.tcl`).
+- `test_mode` is buffered at placement.
+
+Every open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +11.2 ps (SS), hold +4.9 ps (FF), both modes | signoff clb_tile_2 |
+| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +8.4 ps (SS), hold +0.8 ps (FF), both modes, after 17 threshold-voltage swaps on the routed tile (earlier build: +11.2 ps and +4.9 ps) | signoff clb_tile_6, clb_tile_6_slack (clb_tile_2) |
 | Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
 | Top clock tree | skew and latency reported | fab_clk 370 to 939 ps at SS and 253 to 625 ps at FF, tile clock pins included (open); pclk skew 9.0 ps | `make check-clocks` (top_route_22) |
-| Fabric clock, top, placed | WNS no worse than -59 ps at placement | -25.4 ps with ideal clocks, on tx_ready to the tx output register; rebuilt on the replaced machine: -75.5 ps (routed tile's views) and -84.3 ps with the grid kept off the tiles, on the same path (open) | top_place_4, top_place_7, top_place_8 |
+| Fabric clock, top, placed | WNS no worse than -59 ps at placement | -49.2 ps with ideal clocks, tx_ready into the tx count register, with the tx output registers and their logic beside the tx pins (top_place_9); that form overflowed global routing (295,351) and is being replaced by one that keeps the entry multiplexers out (see runs/top_place.rst) | top_place_9, top_route_23g |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +77.5 ps (SS), hold -0.9 ps (FF), ideal clocks | `make top-flat-timing` (top_place_4) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup +18.5 ps and hold -259.5 ps (SS), hold -165.4 ps (FF); shift: hold -81.8 ps (SS), -62.6 ps (FF) (open) | `make flat-timing-final` (top_route_22, tile_route_6) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -314.6 ps (SS, 406 endpoints, tile 6's routing outputs, its clock pin 250 ps late), hold -134.6 ps (FF, 1,106 endpoints, tx entries into tx_data), after 1,050 hold buffers (open) | signoff clb_fabric_2 |
@@ -59,7 +62,7 @@ comparison (run clb_fabric_equiv, runs/top_route.rst). Every open item is listed
 | Static IR drop, fabric | 3% at 1.25 times peak in every instance | routed top of run 22: top grid 0.786% at peak, worst u_tile_4 1.040% at peak and 1.300% at 1.25 times peak with its own drop (default activity); sign-off's ir check passes | `make top-ir` (top_route_22), signoff clb_fabric_2 |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN (earlier build), FAIL (rebuilt tile); top FAIL | signoff clb_tile_3, clb_tile_4, clb_fabric_2 |
+| Sign-off | SIGNOFF PASS at both levels | tile FAIL: slack failed only on a stale pending row (slack alone passes), open equiv (tool), electrical (test_mode slew), constrained (loop cuts); top FAIL | signoff clb_tile_6, clb_tile_6_slack, clb_fabric_2 |
 
 ## Layout of the repository
 
@@ -93,7 +96,8 @@ KLayout and rumur (for `make model`). The project's sign-off is the installed co
     make tile-views       # tile abstract and timing views, one corner a session
     make top-place        # top synthesis, floorplan and placement
     make top-back         # top clock tree, routing, final database and GDS
-    make tile-eco         # ECO on the routed tile, in place of tile-final (not yet finished)
+    make tile-eco         # ECO on the routed tile, in place of tile-final (its route did not converge)
+    make tile-eco-swap    # threshold-voltage swaps on the routed tile, no wire touched
     make top-eco          # ECO on the routed top, in place of top-final (not yet run)
     make coverage         # line and branch coverage of the RTL by every bench run
     make views            # hand-off views of both levels
