@@ -72,4 +72,4 @@ top_route_23g,clb_fabric,cd96d46,global route,,,,295351,,,,global route of top_r
 clb_tile_6,clb_tile,cd96d46,sign-off,8.4,,0.8,,,3996.2,,signoff run in full on tile_eco_4 (swaps on tile_route_6): SIGNOFF FAIL; 22 checks pass (routing lvs drc gatesim mutants ir power clocks among them); slack failed only on its stale pending row; open equiv (tool row) electrical (test_mode slew 25 pins) constrained (loop cuts); power 7.38 mW
 clb_tile_6_slack,clb_tile,cd96d46,sign-off (slack),8.4,,0.8,,,,,signoff run --only slack on tile_eco_4 with the stale row removed: 30 of 30 items pass (setup +8.4 ps at SS and hold +0.8 ps)
 function_top_read_data,clb_fabric,29cf8e0,function,,,,,,,,make function-top with the tx entry kept as its own net (read_data): lock design bench (15 of 15) and mutants (2 of 2) pass; bench runs 44 s in all (over the 40 s aim); the survivors are those listed in doc/verification.rst
-top_place_10,clb_fabric,29cf8e0~,placement,14.1,0,2.6,,,6059.1,39628,make top-floorplan top-place (TOP_WORK=build/top24) with read_data kept in the RTL: members recorded at the floorplan (264 registers 664 cells); 28 placer buffers between members removed; 583 cells moved into the 12.96 x 56.16 um box; the load enable's 516 loads given a two-level tree of 47 buffers before design repair (tx_tree.tcl); worst u_tile_3/rt_w_out[40] into u_sinks.switched[40] (ideal clocks); earlier attempts stopped (0 of 256 read_data nets found after placement) -579.9 ps (placer buffers left) and -269.9 ps (design repair's chain of 15 buffers)
+top_place_10,clb_fabric,6137e87,placement,14.1,0,2.6,,,6059.1,39628,make top-floorplan top-place (TOP_WORK=build/top24) with read_data kept in the RTL: members recorded at the floorplan (264 registers 664 cells); 28 placer buffers between members removed; 583 cells moved into the 12.96 x 56.16 um box; the load enable's 516 loads given a two-level tree of 47 buffers before design repair (tx_tree.tcl); worst u_tile_3/rt_w_out[40] into u_sinks.switched[40] (ideal clocks); earlier attempts stopped (0 of 256 read_data nets found after placement) -579.9 ps (placer buffers left) and -269.9 ps (design repair's chain of 15 buffers)
