@@ -89,7 +89,9 @@ top-flat-timing:
 	FLOW_HOME=$(FLOW_HOME) FLAT_DB=$(TILE_PLACED) FLAT_STEM=$(TOP_FLAT)/clb_tile \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/clb_fabric/flat_views.tcl
 	status=0; for mode in func shift; do \
-	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode sta -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/scripts/flat_timing.tcl || status=1; \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(TOP_FLAT)/clb_fabric.v FLAT_TILE_NETLIST=$(TOP_FLAT)/clb_tile.v \
+	  FLAT_TOP_SPEF=$(TOP_FLAT)/clb_fabric.spef FLAT_TILE_SPEF=$(TOP_FLAT)/clb_tile.spef FLAT_REPORT=$(TOP_FLAT)/flat_timing_$$mode.txt \
+	  sta -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/scripts/flat_timing.tcl || status=1; \
 	done; exit $$status
 
 # static drop from the routed database, with the workload's activity and the tiles' power

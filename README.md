@@ -47,8 +47,8 @@ Every open item is listed in `signoff/pending` with its figure.
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +8.4 ps (SS), hold +0.8 ps (FF), both modes, after 17 threshold-voltage swaps on the routed tile (earlier build: +11.2 ps and +4.9 ps) | signoff clb_tile_6, clb_tile_6_slack (clb_tile_2) |
 | Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
 | Top clock tree | skew and latency reported | fab_clk 370 to 939 ps at SS and 253 to 625 ps at FF, tile clock pins included (open); pclk skew 9.0 ps | `make check-clocks` (top_route_22) |
-| Fabric clock, top, placed | WNS no worse than -59 ps at placement | -49.2 ps with ideal clocks, tx_ready into the tx count register, with the tx output registers and their logic beside the tx pins (top_place_9); that form overflowed global routing (295,351) and is being replaced by one that keeps the entry multiplexers out (see runs/top_place.rst) | top_place_9, top_route_23g |
-| Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +77.5 ps (SS), hold -0.9 ps (FF), ideal clocks | `make top-flat-timing` (top_place_4) |
+| Fabric clock, top, placed | WNS no worse than -59 ps at placement | +14.1 ps with ideal clocks, a tile's routing output into a sink-switch register, with the tx output registers' enable logic beside the tx pins and the selected entry kept as its own net (earlier -84.3 ps on tx_ready, top_place_8) | top_place_10 |
+| Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup +18.5 ps and hold -259.5 ps (SS), hold -165.4 ps (FF); shift: hold -81.8 ps (SS), -62.6 ps (FF) (open) | `make flat-timing-final` (top_route_22, tile_route_6) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -314.6 ps (SS, 406 endpoints, tile 6's routing outputs, its clock pin 250 ps late), hold -134.6 ps (FF, 1,106 endpoints, tx entries into tx_data), after 1,050 hold buffers (open) | signoff clb_fabric_2 |
 | Top routing | no overflow, then GDS | global route 10,755 overflow (M6 5,551, of which 4,185 at the tiles' edge pins); detailed route 2,016 violations after six passes; GDS written (open) | top_route_22g, top_route_22d |
