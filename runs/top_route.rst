@@ -471,3 +471,15 @@ registers, because synthesis folded the tx_ready enable into the entry multiplex
 1,536 entry nets run along the west strip into the box. The run was stopped before detailed
 routing. The RTL now keeps the selected entry as a net of its own (``read_data``), the box
 stops at those nets, and the entry multiplexers stay with the entries (runs/rtl_freeze.rst).
+
+Top run 24: top_place_10 through the tree
+-----------------------------------------
+
+The tile clock feeds put the eight pins within -5.2 to +5.5 ps of their aim in four rounds,
+with 15 cells. With hold repair on (the configuration's default), setup repair left
+-133.6 ps on ``u_tile_7/rt_e_in[41]``. Hold repair then met hold at +5.0 ps, but it needed
+8,722 buffers for 4,499 endpoints. Run 22 needed 1,050 for 4,080, so the register tree's
+spread is what drives that count. The stage then stopped in the hook's placement check
+(DPL-0033): setup repair had made a switch register SDFHx4 where ``switches.tcl`` had fixed
+it beside a tile, and it overlapped a tap cell that the legaliser may not move it off. The
+hook now marks the 768 fixed switch registers do-not-touch before timing repair.

@@ -45,4 +45,17 @@ detailed_placement
 estimate_parasitics -placement
 source [file join [file dirname [info script]] tile_clocks.tcl]
 
+# The switch registers stand where switches.tcl put them (FIRM), beside the tiles' edges.
+# Timing repair gave one of them a larger size that overlapped a tap cell, which the
+# legaliser may not move it off, and the stage stopped (DPL-0033, top_place_10's tree), so
+# repair leaves them their size.
+set firm 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] getType] ne "CORE"} continue
+  $inst setDoNotTouch 1
+  incr firm
+}
+if {$firm == 0} { error "fabric: no switch registers placed FIRM" }
+puts "fabric: $firm fixed switch registers kept at their size"
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]
