@@ -32,8 +32,10 @@ crossings, mutants, coverage, IR drop and power pass (runs/top_route.rst). Since
 - The tx output registers and their enable logic are moved beside the tx pins after global
   placement. With the whole input logic moved, placement met the -59 ps bound (-49.2 ps,
   top_place_9), but global routing overflowed by 295,351 (top route 23). The RTL now keeps
-  the selected entry as a net of its own, so that only the enable logic moves; the
-  placement with that change is in runs/top_place.rst.
+  the selected entry as a net of its own, so that only the enable logic moves, and the
+  enable gets a buffer tree: the placement meets timing with ideal clocks (+14.1 ps,
+  top_place_10; runs/top_place.rst). Its tree needed 8,722 hold buffers (top run 24), since
+  the registers' arrivals spread widely; that tree is the top's main open problem.
 - The tiles' clock pins are balanced against the registers' mean arrival after the tree
   (`tile_clocks.tcl`).
 - `test_mode` is buffered at placement.
