@@ -75,3 +75,5 @@ function_top_read_data,clb_fabric,29cf8e0,function,,,,,,,,make function-top with
 top_place_10,clb_fabric,6137e87,placement,14.1,0,2.6,,,6059.1,39628,make top-floorplan top-place (TOP_WORK=build/top24) with read_data kept in the RTL: members recorded at the floorplan (264 registers 664 cells); 28 placer buffers between members removed; 583 cells moved into the 12.96 x 56.16 um box; the load enable's 516 loads given a two-level tree of 47 buffers before design repair (tx_tree.tcl); worst u_tile_3/rt_w_out[40] into u_sinks.switched[40] (ideal clocks); earlier attempts stopped (0 of 256 read_data nets found after placement) -579.9 ps (placer buffers left) and -269.9 ps (design repair's chain of 15 buffers)
 top_flat_10,fabric,6137e87,placement (flat),7.5,,-1.1,,,,,make top-flat-timing on top_place_10 and the placed tile (ideal clocks): func setup +7.5 ps and hold +5.7 ps at SS, setup +483.4 ps and hold -1.1 ps at FF; shift setup +499.5 ps at SS and hold -0.8 ps at FF; 1203 top and 4216 tile boundary registers (3448 in shift); the script fails, as it must while hold is open
 top_route_24h,clb_fabric,6137e87,clock tree,-133.6,-1536,5.0,,,,,top_place_10 through the tree: tile pins within -5.2 to +5.5 ps of the aim after four rounds (15 cells); setup repair left -133.6 ps (u_tile_7/rt_e_in[41]); hold repair met hold at +5.0 ps with 8722 buffers for 4499 endpoints; the stage then stopped on DPL-0033 (padding check of u_switch_0.switched[1]) in the hook's placement check
+top_route_24,clb_fabric,b8e7100,clock tree,-164.1,-2753,-325.8,,,,,top_place_10 through the tree with hold repair off (TOP_REPAIR_HOLD=0) and the 768 fixed switch registers do-not-touch: the stage completes; setup -164.1 ps on u_tile_7/rt_e_in[41]; hold -325.8 ps unrepaired; tile pins within -5.2 to +5.5 ps of the aim in the hook
+top_route_24g,clb_fabric,b8e7100,global route,,,,70307,,,,global route of top_route_24: 70307 overflow (M7 27115 M3 14875 M6 12858 M5 12707) against 295351 for top route 23 and 10755 for top run 22; detailed routing not started

@@ -483,3 +483,12 @@ spread is what drives that count. The stage then stopped in the hook's placement
 (DPL-0033): setup repair had made a switch register SDFHx4 where ``switches.tcl`` had fixed
 it beside a tile, and it overlapped a tap cell that the legaliser may not move it off. The
 hook now marks the 768 fixed switch registers do-not-touch before timing repair.
+
+With the fixed switch registers kept at their size and hold repair off (``TOP_REPAIR_HOLD=0
+make top-cts top-grt TOP_WORK=build/top24``), the stage completed. Setup reads -164.1 ps
+on the same tile input, and hold -325.8 ps, unrepaired. Global routing then ended with
+70,307 overflow (M7 27,115, M3 14,875, M6 12,858, M5 12,707), against 295,351 for top
+route 23 and 10,755 for run 22. The enable logic alone in the box costs far less routing
+than the whole input logic, but still much more than run 22's placement did. The rest of
+the strip is pressed above and below the box, and the 256 ``read_data`` nets run into it.
+Detailed routing was not started.

@@ -35,7 +35,9 @@ crossings, mutants, coverage, IR drop and power pass (runs/top_route.rst). Since
   the selected entry as a net of its own, so that only the enable logic moves, and the
   enable gets a buffer tree: the placement meets timing with ideal clocks (+14.1 ps,
   top_place_10; runs/top_place.rst). Its tree needed 8,722 hold buffers (top run 24), since
-  the registers' arrivals spread widely; that tree is the top's main open problem.
+  the registers' arrivals spread widely, and without hold repair its global route
+  overflowed by 70,307 against 10,755 for run 22. The tree and the west strip's routing are
+  the top's main open problems.
 - The tiles' clock pins are balanced against the registers' mean arrival after the tree
   (`tile_clocks.tcl`).
 - `test_mode` is buffered at placement.
@@ -57,7 +59,7 @@ Every open item is listed in `signoff/pending` with its figure.
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | N chosen for about 25,000 cells | 25,621 cells synthesised at N = 12, 29,816 placed with scan, tree and hold buffers | signoff clb_tile_2 |
-| Top size | about 14,000 cells of its own | 34,831 synthesised, 2.5 times the estimate (open) | `make top-synth` (runs/top_synth.rst) |
+| Top size | about 14,000 cells of its own | 35,879 synthesised with the kept tx entry net (34,831 before), 2.6 times the estimate (open) | `make top-synth` (top_place_10, runs/top_synth.rst) |
 | Tile utilisation | 52% at placement | 50.3% placed, 58.2% routed, 85.32 um square | tile_place_6, signoff clb_tile_2 |
 | SLVT share | at most 32% of cells | tile 19.7%, top 3.7%, fabric 17.0% of 288,828 cells | `make check-vt` (tile_route_6, top_route_22) |
 | Static IR drop, tile | 0.5% of the 3% budget | 0.254% (1.78 mV) at the workload's power, 7.41 mW | signoff clb_tile_2 |
