@@ -8,7 +8,10 @@ TILE_THREADS ?= 8
 
 # the platform assigns DONT_USE_CELLS outright, so it is passed on the command line
 # DFFHQx4 has no scan twin, and SDFH and ICG are needed by the scan swap and the clock gates
-TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7_75t_*
+# The weak xp cells stay out, except the HB delay cells: the hold repair of the scan hops took
+# 2,358 buffers with them barred (tile_route_5), and one HB cell does the work of several.
+include $(dir $(TILE_MK))cells.mk
+TILE_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(WEAK_CELLS)) SDFL* DFFHQx4_ASAP7_75t_*
 
 TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_ROOT)/flow/clb_tile/config.mk \

@@ -16,7 +16,9 @@ set chains 4
 set chain_spread 0.02
 set bottom_layer M2
 set top_layer M6
-set reserved_share [expr {1.0 / 3}]
+# 30 of every 90 M6 tracks are left to the top, and the tile keeps two more clear on each
+# side of a band
+set reserved_share [expr {(30 + 2 * 2) / 90.0}]
 set pin_sides {
   rt_w_in W rt_w_out W rt_e_in E rt_e_out E
   carry_in S carry_out N

@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 52% utilisation (85.32 um square)
+[[goal]]
+figure = "die_area_um2"
+max = 7280

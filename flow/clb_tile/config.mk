@@ -63,6 +63,8 @@ export GPL_TIMING_DRIVEN = 0
 # alone let it reach 320 ps, three times the plan's stage, so repair works to 60% of the limit.
 export SLEW_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/stitch.tcl
+# test_mode, held by case analysis, is buffered by the resize step's design repair
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/uncase_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/regions.tcl
 
 # clock tree

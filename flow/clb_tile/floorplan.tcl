@@ -33,10 +33,17 @@ if {[dict size $members] != 2 * $slots} { error "only [dict size $members] of [e
 utl::info FLW 905 "Grouped [tcl::mathop::+ {*}[dict values $members]] instances into [dict size $members] slot regions."
 
 # m6 bands left to the top
+# The tile keeps two more tracks clear on each side of a band than the abstract shows, so that
+# the top's wires on a band's outer tracks have end-of-line room from the tile's own M6 (322
+# M6 end-of-line violations at the band edges in run clb_fabric_2).
 set m6 [[ord::get_db_tech] findLayer M6]
-lassign [::tile_plan::die] die_x0 - die_x1 -
+lassign [::tile_plan::die] die_x0 die_y0 die_x1 die_y1
+lassign [::tile_plan::m6_grid] - m6_pitch
+set guard [expr {2 * $m6_pitch}]
 foreach band [::tile_plan::m6_bands] {
   lassign $band bottom top
+  set bottom [expr {max($die_y0, $bottom - $guard)}]
+  set top [expr {min($die_y1, $top + $guard)}]
   odb::dbObstruction_create $block $m6 [::tile_plan::dbu $die_x0] [::tile_plan::dbu $bottom] \
     [::tile_plan::dbu $die_x1] [::tile_plan::dbu $top]
 }
