@@ -13,6 +13,7 @@ help:
 -include flow/tile.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/loops.mk
 
 # frame engine model check (outside CI)
 model:
@@ -92,7 +93,7 @@ TOP_DONE := build/top/results/asap7/clb_fabric/base
 signoff-scripts:
 	$(MAKE) --no-print-directory check-scan-tile SCAN_TILE=$(TILE_DONE)/6_final.odb
 	$(MAKE) --no-print-directory check-scan-top SCAN_TILE=$(TILE_DONE)/6_final.odb SCAN_TOP=$(TOP_DONE)/6_final.odb
-	$(MAKE) --no-print-directory check-vt check-clocks check-fourstate check-equiv-tile
+	$(MAKE) --no-print-directory check-vt check-clocks check-fourstate check-equiv-tile check-loops
 	$(MAKE) --no-print-directory flat-timing-final
 	$(MAKE) --no-print-directory views
 

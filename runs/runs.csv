@@ -77,3 +77,19 @@ top_flat_10,fabric,6137e87,placement (flat),7.5,,-1.1,,,,,make top-flat-timing o
 top_route_24h,clb_fabric,6137e87,clock tree,-133.6,-1536,5.0,,,,,top_place_10 through the tree: tile pins within -5.2 to +5.5 ps of the aim after four rounds (15 cells); setup repair left -133.6 ps (u_tile_7/rt_e_in[41]); hold repair met hold at +5.0 ps with 8722 buffers for 4499 endpoints; the stage then stopped on DPL-0033 (padding check of u_switch_0.switched[1]) in the hook's placement check
 top_route_24,clb_fabric,b8e7100,clock tree,-164.1,-2753,-325.8,,,,,top_place_10 through the tree with hold repair off (TOP_REPAIR_HOLD=0) and the 768 fixed switch registers do-not-touch: the stage completes; setup -164.1 ps on u_tile_7/rt_e_in[41]; hold -325.8 ps unrepaired; tile pins within -5.2 to +5.5 ps of the aim in the hook
 top_route_24g,clb_fabric,b8e7100,global route,,,,70307,,,,global route of top_route_24: 70307 overflow (M7 27115 M3 14875 M6 12858 M5 12707) against 295351 for top route 23 and 10755 for top run 22; detailed routing not started
+loops_ring_2,ring,b3e976d,sign-off (early),,,,,,,12,signoff run --early on tests/cases/timer_loop_ring: SIGNOFF FAIL on constrained alone; loops/func lists u3/B to u3/Y although the only breakpoint arc is disabled; sdc and exceptions pass
+loop_timing_8,clb_tile,b3e976d,check (loops),-123.4,,0.8,,,,,make check-loops on the routed tile of clb_tile_6 (tile_route_6 with the swap ECO) with every breakpoint opened: LOOPS FAIL; 1048 arcs cut as loops by sta; func SS: 57 cut arcs miss setup (worst -123.4 ps from bypass_enable to carry_out[1]); fixed path -25.8 ps at carry_out[0]; hold met (whole tile +0.8 ps at FF); no loop cut left in the opened copy; runs loop_timing_1 to 7 were earlier script versions
+loop_timing_9,clb_tile,b3e976d,check (loops; bad input),,,,,,,,one bypass breakpoint renamed in a copy so it stays unopened (func SS only): LOOPS FAIL with 15 loop cuts left in the opened copy
+loop_timing_10,clb_tile,b3e976d,check (loops; bad input),,,,,,,,SPEF that does not exist: LOOPS FAIL missing input
+loop_hops_4,clb_tile,b3e976d,hop table,,,,,,,,make loop-hops on the routed tile of clb_tile_6: 5782 breakpoint pairs; worst hop at SS bypass to bypass 1005.5 ps and carry to carry 193.8 ps; least at FF 69.5 ps; one bypass between module registers 1726.8 to 2161.6 ps (none fits 1176); one carry breakpoint 1143.0 to 1420.2 ps (3 of 22 fit); loop_hops_1 stopped on a misread end line and loop_hops_2 gave the same figures after the fix
+loop_hops_3,clb_tile,b3e976d,hop table (bad input),,,,,,,,SPEF that does not exist: HOPS FAIL missing input
+size_top,clb_fabric,b3e976d,sign-off (size),,,,,,,35364,signoff run --only size on build/top (top run 22's netlist): size passes with 33248 cells buffers and ties aside (at most 42000; cells = 28000); 9002 registers
+size_tile,clb_tile,b3e976d,sign-off (size),,,,,,,25597,signoff run --only size on the synthesised netlist of tile_route_7 (in progress): size passes with 24320 cells buffers and ties aside (at most 75000; cells = 50000); 3728 registers
+top_split_10,clb_fabric,6137e87,synthesis (unit split),,,,,,,35879,gates of top_place_10's netlist assigned to the units whose registers they feed: switching 15687 (tile switches 11787; sinks 3900); top frames 7649; stream tx 6214; stream rx 2006; 2044 gates shared
+abstract_fix_1,clb_tile,b3e976d,abstract,,,,,,,,abstract.tcl on tile_route_6's 6_final.odb: 192 M4 and 170 M5 pin windows (pin plus 0.12 um on the inner sides); 763 routed shapes near the edges checked and none of another net; with windows 1.5 um wider the check stops on 2081 shapes
+top_route_fix_p1,clb_fabric,b3e976d,global route,,,,0,,,,probe: the 2588 tile-pin nets alone on top_route_24's tree with the router's copy and band obstructions: no overflow; band cells show 4 or 5 of 9 M6 tracks blocked with no wire
+top_route_fix_p2,clb_fabric,b3e976d,global route,,,,0,,,,probe: the same nets with the windowed abstract read as a cell while routing: no overflow; band cells fully open
+top_route_fix_p3,clb_fabric,b3e976d,global route,,,,0,,,,probe: the same nets with the tiles read as blocks: M7 resource 1010530 of 1969432
+top_route_fix_pdn,clb_fabric,b3e976d,floorplan,,,,,,,,grid stage on top_place_10's tapcell database with the abstract: 1856 V6 onto the tiles' M6 pins; no M6 strap over a tile; no top obstruction left; same grid as top run 24
+top_route_fix_1,clb_fabric,b3e976d,global route,-391.9,-5361.6,-388.7,53772,,,,top_route_24's tree read again with the windowed abstract; tiles read as cells while routing; M6 reduced 0.25: M7 23185 M3 12618 M5 12072 M6 4108; worst setup on the detoured _13127_ (443 um of guides against 188)
+top_route_fix_2,clb_fabric,b3e976d,global route,-807.2,-15326.2,-336.1,34222,,,,as top_route_fix_1 with M6 unreduced (the flow's setting): M7 16324 M5 8231 M3 7809 M6 1284; tile edges 591 plus 2558 on the strip side; bands 148; worst setup on net9595 (frm_wdata[36]) with 1357 um of guides against 297
