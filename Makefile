@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: coverage coverage-selftest ci-steps help model model-broken bench bench-tile bench-top function-tile function-top \
+.PHONY: coverage coverage-selftest ci-steps help model model-broken bench bench-tile bench-top bench-top-probe function-tile function-top \
 	early-tile early-top ci signoff signoff-tile signoff-top signoff-scripts flat-timing-final tile-signoff tile-signoff-ci
 
 help:
@@ -30,6 +30,10 @@ bench-top:
 	$(MAKE) -f tb/Makefile.top run
 
 bench: bench-tile bench-top
+
+# the fabric bench with the frame read latency monitor, which reaches inside the design
+bench-top-probe:
+	$(MAKE) -f tb/Makefile.top run BUILD=build/tb_probe DEFINES=+define+FRAME_READ_PROBE
 
 # line and branch coverage of the rtl by every bench run
 coverage:

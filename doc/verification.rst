@@ -343,19 +343,106 @@ R2-3       ``test=modes``: flood personality
 Figures
 -------
 
-=====================  ======  ====================================================================
-Figure                 Value   Meaning
-=====================  ======  ====================================================================
-``frame_cycles``       4.00    fabric cycles per frame over the write burst (rx handshakes) and the
-                               read burst (tx handshakes), the larger; the first eight frames of
-                               each burst fill the buffers and are left out
-``scrub_cycles``       1,732   the largest ``PASS_CYCLES`` read during the LOAD bursts and in RUN
-                               mode; every value read must be 1,732
-``run_start_ns``       4,414   start of the RUN accumulate window, the power window
-``run_end_ns``         8,485   the last rx beat of that window taken, plus four cycles
-``cycles``                     fabric clock edges of the whole run, printed by every run
-``switch_candidates``  315     sampled switch candidates checked end to end, of 360
-=====================  ======  ====================================================================
+=================================  ======  ========================================================
+Figure                             Value   Meaning
+=================================  ======  ========================================================
+``frame_cycles``                   4.00    fabric cycles per frame over the write burst (rx
+                                           handshakes) and the read burst (tx handshakes), the
+                                           larger; the first eight frames of each burst fill the
+                                           buffers and are left out
+``scrub_cycles``                   1,732   the largest ``PASS_CYCLES`` read during the LOAD bursts
+                                           and in RUN mode; every value read must be 1,732
+``run_start_ns``                   4,414   start of the RUN accumulate window, the power window
+``run_end_ns``                     8,485   the last rx beat of that window taken, plus four cycles
+``cycles``                                 fabric clock edges of the whole run, printed by every run
+``switch_candidates``              315     sampled switch candidates checked end to end, of 360
+``frame_read_latency_cycles``      4       the most fabric cycles from the launch of a frame read
+                                           to its checked data, over every APB, stream and scrub
+                                           read of a run of the probe build (limit 5)
+``frame_read_latency_min_cycles``  4       the fewest, over the same reads
+=================================  ======  ========================================================
+
+Frame read latency
+~~~~~~~~~~~~~~~~~~
+
+The frame read latency of the specification (section Frame read latency) is internal to
+the fabric, so its monitor reads the frame engine's strobes through hierarchical
+references. The sign-off does not allow the bench to reach inside the design, and its
+design check fails the bench on item ``bench/inside`` when the monitor is compiled in. A
+flat netlist has none of these names either. The monitor is therefore compiled only when
+``FRAME_READ_PROBE`` is defined (``make bench-top-probe``, which passes
+``DEFINES=+define+FRAME_READ_PROBE`` to ``tb/Makefile.top`` with a build folder of its
+own). The default build, which ``make -f
+tb/Makefile.top run`` and the sign-off's bench, mutant and gate-level checks use, leaves it
+out and prints neither figure, so those checks do not test the limit. There the limit
+stands only as the frame engine's own assertion ``read_latency``, which Verilator 5.046
+compiles in by default and which follows the engine's read pipeline from its first stage
+without the frame bus.
+
+A read is counted in fabric edges from the edge on which the frame bus registers the
+engine's ``launch_read`` and ``launch_address`` (edge 0 of the latency table) to the edge on
+which its checked data is registered. For APB and stream reads this is the engine's result
+register, one edge before ``frame_result_valid`` or ``response_valid`` is seen. For scrub
+reads it is the scrubber's edge with ``scrub_result`` high. The strobes are sampled on the
+falling edge of ``fab_clk``. The launch cycle gives the path: cycle 2 of the slot is a scrub
+read, ``frame_launched`` marks an APB read, and any other launch is a stream read. Results
+are matched to launches in order within each path, and a fabric reset drops the reads in
+flight.
+
+=============================================  ===============================================
+Condition                                      Result
+=============================================  ===============================================
+a read over 5 cycles                           ``BENCH FAIL``, with the path and the latency
+a read with no checked data after 16 cycles    ``BENCH FAIL``, with the path and launch edge
+a result with no read of its path in flight    ``BENCH FAIL``
+no read timed in the run                       ``BENCH FAIL``
+=============================================  ===============================================
+
+The probe build (run ``tb_latency_probe``, under ``build/tb_latency/probe/``) passed every
+run of the list with a latency of exactly 4 cycles on every read:
+
+==========================  =====  ======  =====  =======  ======
+Run                         APB    Stream  Scrub  Largest  Fewest
+==========================  =====  ======  =====  =======  ======
+``test=workload,seed=1``    11     433     1,823  4        4
+``test=apb,seed=1``         16     525     3,311  4        4
+``test=resets,seed=1``      1      558     2,609  4        4
+``test=resets,seed=2``      10     70      2,706  4        4
+``test=resets,seed=3``      1      109     1,805  4        4
+``test=modes,seed=1``       1      20      900    4        4
+``test=streams,seed=1``     0      182     982    4        4
+``test=streams,seed=2``     0      186     973    4        4
+``test=switches,seed=1``    0      0       2,250  4        4
+``test=engine,seed=1``      1      55      271    4        4
+``test=logic,seed=1``       0      0       4,032  4        4
+==========================  =====  ======  =====  =======  ======
+
+``+read_latency_limit=N`` replaces the limit of 5. With ``+read_latency_limit=3``,
+``test=engine +seed=1`` stops at its first scrub read::
+
+    BENCH FAIL 136.416 ns: scrub frame read latency 4 cycles, limit 3
+
+At the limit of 5 the check was run on a copy of the RTL whose engine raises
+``frame_result_valid`` two edges late (``build/tb_latency/fault/``), built with
+``--no-assert`` to keep the engine's own assertion out of the run. ``test=engine +seed=1``
+stops at its APB read::
+
+    BENCH FAIL 2310.840 ns: apb frame read latency 6 cycles, limit 5
+
+A second copy whose engine never raises ``scrub_result`` (``build/tb_latency/fault2/``,
+built alike) stops the same run at its first scrub read::
+
+    BENCH FAIL 150.528 ns: scrub frame read launched on edge 112 has no checked data after 16 cycles
+
+The checks for a result with no read in flight and for a run that times no read have not
+been run on a fault.
+
+The sign-off run ``build/signoff/function_top_latency`` (lock, design, bench and mutants)
+took the default build, whose preprocessed source is the same as before the monitor was
+added. Every check passed. The eleven runs took 48.5 s in all (``rtl_simulation_s``) at a
+load average of 11 to 13, against 43.7 s for the same source in
+``build/signoff/function_top``, and the mutants were caught 26 of 30 over all modules and
+15 of 20 in control logic, with the survivors listed under Mutants.
 
 Faults
 ------

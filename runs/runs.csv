@@ -93,3 +93,5 @@ top_route_fix_p3,clb_fabric,b3e976d,global route,,,,0,,,,probe: the same nets wi
 top_route_fix_pdn,clb_fabric,b3e976d,floorplan,,,,,,,,grid stage on top_place_10's tapcell database with the abstract: 1856 V6 onto the tiles' M6 pins; no M6 strap over a tile; no top obstruction left; same grid as top run 24
 top_route_fix_1,clb_fabric,b3e976d,global route,-391.9,-5361.6,-388.7,53772,,,,top_route_24's tree read again with the windowed abstract; tiles read as cells while routing; M6 reduced 0.25: M7 23185 M3 12618 M5 12072 M6 4108; worst setup on the detoured _13127_ (443 um of guides against 188)
 top_route_fix_2,clb_fabric,b3e976d,global route,-807.2,-15326.2,-336.1,34222,,,,as top_route_fix_1 with M6 unreduced (the flow's setting): M7 16324 M5 8231 M3 7809 M6 1284; tile edges 591 plus 2558 on the strip side; bands 148; worst setup on net9595 (frm_wdata[36]) with 1357 um of guides against 297
+function_top_latency,clb_fabric,4a8fcf7,function,,,,,,,,signoff run --only lock design bench mutants with the read latency monitor in the bench behind FRAME_READ_PROBE: all four pass; bench 15 of 15 in 48.5 s at a load of 11 to 13; mutants 26 of 30 and 15 of 20 in control logic (the same nine survivors)
+tb_latency_probe,clb_fabric,4a8fcf7,function (probe build),,,,,,,,make bench-top-probe: frame read latency 4 cycles at most and at least on every read of all 11 runs (limit 5); seen failing with +read_latency_limit=3 and on two RTL copies with a late result (6 cycles) and a missing scrub result

@@ -90,6 +90,94 @@ module clb_fabric_tb;
     previous_tx_data <= tx_data;
   end
 
+`ifdef FRAME_READ_PROBE
+  // frame read latency
+  // the monitor reads the engine's launch and result strobes inside the fabric, which the
+  // sign-off bench may not do and a flat netlist does not have, so it is built only with
+  // FRAME_READ_PROBE defined. +read_latency_limit=N lowers the limit for a failing run.
+  localparam int READ_LATENCY_LIMIT = 5;
+  localparam int READ_LOST_CYCLES = 16;
+  localparam int PATH_APB = 0;
+  localparam int PATH_STREAM = 1;
+  localparam int PATH_SCRUB = 2;
+  localparam string PATH_NAME[3] = '{"apb", "stream", "scrub"};
+
+  typedef struct {
+    int path;
+    longint launched;
+  } read_launch_t;
+
+  // one queue serves all paths, because Verilator 5.046 loses entries when a function pops
+  // a queue picked from an array of queues by its argument
+  read_launch_t read_launches[$];
+  int read_latency_limit = READ_LATENCY_LIMIT;
+  int reads_timed[3] = '{0, 0, 0};
+  int read_latency_max = -1;
+  int read_latency_min = -1;
+
+  initial void'($value$plusargs("read_latency_limit=%d", read_latency_limit));
+
+  function automatic void read_returned(int path, longint edge_index);
+    int found[$];
+    int latency;
+    found = read_launches.find_first_index(entry) with (entry.path == path);
+    if (found.size() == 0) begin
+      tb.fail($sformatf("%s read result on edge %0d with no read launched", PATH_NAME[path], edge_index));
+      return;
+    end
+    latency = int'(edge_index - read_launches[found[0]].launched);
+    read_launches.delete(found[0]);
+    reads_timed[path]++;
+    if (read_latency_max < 0 || latency > read_latency_max) read_latency_max = latency;
+    if (read_latency_min < 0 || latency < read_latency_min) read_latency_min = latency;
+    if (latency > read_latency_limit)
+      tb.fail($sformatf("%s frame read latency %0d cycles, limit %0d", PATH_NAME[path], latency,
+                        read_latency_limit));
+  endfunction
+
+  function automatic void report_read_latency();
+    tb.note($sformatf("frame reads timed: %0d apb, %0d stream, %0d scrub", reads_timed[PATH_APB],
+                      reads_timed[PATH_STREAM], reads_timed[PATH_SCRUB]));
+    if (read_latency_max < 0) begin
+      tb.fail("no frame read was timed");
+      return;
+    end
+    $display("FIGURE frame_read_latency_cycles %0d", read_latency_max);
+    $display("FIGURE frame_read_latency_min_cycles %0d", read_latency_min);
+  endfunction
+
+  // launch on the edge that the frame bus registers the address, result on the edge that
+  // the engine or the scrubber registers the checked data. The strobes are sampled on the
+  // falling edge, where the inputs of the next rising edge have settled, and cycle then
+  // holds that edge's number.
+  always @(negedge fab_clk) begin
+    if (verbose && (dut.u_engine.launch_read || dut.u_engine.frame_result_valid ||
+                    dut.u_engine.response_valid || dut.u_engine.scrub_result))
+      tb.note($sformatf("edge %0d: launch %0b in phase %0d, apb %0b, results apb %0b stream %0b scrub %0b",
+                        cycle, dut.u_engine.launch_read, dut.u_engine.slot_phase, dut.u_engine.frame_launched,
+                        dut.u_engine.frame_result_valid, dut.u_engine.response_valid, dut.u_engine.scrub_result));
+    if (!dut.fabric_rst_n) begin
+      read_launches.delete();
+    end else begin
+      // a host result's valid is seen one edge after the result is registered
+      if (dut.u_engine.frame_result_valid) read_returned(PATH_APB, cycle - 1);
+      if (dut.u_engine.response_valid) read_returned(PATH_STREAM, cycle - 1);
+      if (dut.u_engine.scrub_result) read_returned(PATH_SCRUB, cycle);
+      if (read_launches.size() > 0 && cycle - read_launches[0].launched >= READ_LOST_CYCLES) begin
+        tb.fail($sformatf("%s frame read launched on edge %0d has no checked data after %0d cycles",
+                          PATH_NAME[read_launches[0].path], read_launches[0].launched, READ_LOST_CYCLES));
+        read_launches.delete(0);
+      end
+
+      if (dut.u_engine.launch_read) begin
+        if (dut.u_engine.slot_phase == 2'd2) read_launches.push_back('{PATH_SCRUB, cycle});
+        else if (dut.u_engine.frame_launched) read_launches.push_back('{PATH_APB, cycle});
+        else read_launches.push_back('{PATH_STREAM, cycle});
+      end
+    end
+  end
+`endif
+
   // apb master
   int apb_tickets = 0;
   int apb_serving = 0;
@@ -2621,6 +2709,9 @@ module clb_fabric_tb;
       "logic": tb.run_logic();
       default: tb.fail({"unknown test ", test_name});
     endcase
+`ifdef FRAME_READ_PROBE
+    report_read_latency();
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
