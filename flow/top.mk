@@ -10,14 +10,8 @@ TOP_THREADS ?= 4
 # the platform assigns DONT_USE_CELLS outright, so it is passed on the command line
 # DFFHQx4 has no scan twin, and SDFH and ICG are needed by the scan swap and the clock gates
 # The weak xp cells stay out, except the HB delay cells, which hold repair after the tree needs.
-TOP_WEAK_CELLS := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 \
-  AOI22xp33 AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 \
-  AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 \
-  NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 NOR4xp25 NOR4xp75 NOR5xp2 \
-  O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 \
-  OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 \
-  OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
-TOP_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_WEAK_CELLS)) SDFL* DFFHQx4_ASAP7_75t_*
+include $(dir $(TOP_MK))cells.mk
+TOP_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(WEAK_CELLS)) SDFL* DFFHQx4_ASAP7_75t_*
 
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/clb_fabric/config.mk \
@@ -30,16 +24,10 @@ TOP_PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_res
 TOP_PLACE_FROM ?= 3_1_place_gp_skip_io
 
 .PHONY: top-cts top-grt top-route top-final top-eco top-gds top-back
-.PHONY: top-abstract top-synth top-floorplan top-place top-report top-sources top-flat-timing top-ir
-
-# the router's copy of the tile abstract, made again from the abstract every time
-TILE_ABSTRACT ?= $(TOP_ROOT)/build/views/clb_tile.lef
-
-top-abstract:
-	python3 $(TOP_ROOT)/flow/clb_fabric/route_abstract.py $(TILE_ABSTRACT) $(dir $(TILE_ABSTRACT))clb_tile_route.lef
+.PHONY: top-synth top-floorplan top-place top-report top-sources top-flat-timing top-ir
 
 # synthesis always starts afresh, since the flow does not track its hook scripts
-top-synth: top-abstract
+top-synth:
 	$(TOP_MAKE) clean_synth
 	$(TOP_MAKE) synth
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/clb_fabric/report_synth.tcl RUN_LOG_NAME_STEM=1_report
@@ -47,7 +35,7 @@ top-synth: top-abstract
 # each stage starts from the database that the previous one saved
 # The floorplan script places the tiles, so the macro placer's stage is only a copy.
 # The floorplan starts from the constraints as they are now, not as synthesis copied them.
-top-floorplan: top-abstract
+top-floorplan:
 	test -f $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/clb_fabric_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_MAKE) do-1_synth
@@ -73,9 +61,11 @@ top-report:
 	  openroad -no_splash -gui -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/clb_fabric/picture.tcl
 
 # bump feed points for sign-off, from the die that the tile abstract sets
+TILE_LEF ?= $(TOP_ROOT)/build/views/clb_tile.lef
+
 top-sources:
 	tclsh $(TOP_ROOT)/scripts/bumps.tcl \
-	  $$(tclsh $(TOP_ROOT)/flow/clb_fabric/geometry.tcl die $(or $(TILE_LEF),$(TOP_ROOT)/build/views/clb_tile.lef)) \
+	  $$(tclsh $(TOP_ROOT)/flow/clb_fabric/geometry.tcl die $(TILE_LEF)) \
 	  > $(TOP_ROOT)/signoff/clb_fabric_sources.toml
 
 # both levels flat, at the slow and fast corners in both modes, from the placed databases

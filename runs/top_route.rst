@@ -492,3 +492,118 @@ route 23 and 10,755 for run 22. The enable logic alone in the box costs far less
 than the whole input logic, but still much more than run 22's placement did. The rest of
 the strip is pressed above and below the box, and the 256 ``read_data`` nets run into it.
 Detailed routing was not started.
+
+Fifth pass: tile pins and the global router's model of the tiles
+-----------------------------------------------------------------
+
+The tile abstract blocked M1 to M5 over the whole outline, pins included. The global router
+of the installed OpenROAD still reaches every tile pin, because it adds a track to the edge
+of each block pin that faces out of the block. With only the 2,588 nets of the tiles' pins
+routed on top_route_24's tree, global routing ends with no overflow, with the previous
+abstract (probe top_route_fix_p1) as with the new one (top_route_fix_p2). The 4,185
+overflow of run 22 in cells of no capacity were mostly not at the pins: 2,864 lie over the
+tiles' M6 kept parts up to 20 um in from their west and east edges, where nets from the
+congested west strip and channels cut across a corner of a tile. Net ``_01313_``, for
+example, runs on M6 over the top kept part of tile 1 and turns up into the channel on M7.
+
+The detailed router did have a problem at the pins. A wire that ends on a pin lies at no
+distance from the obstruction beside the pin, and sign-off of run 22 (clb_fabric_2) lists
+26 M4 and 5 M5 spacing violations against the tiles at their pins. ``abstract.tcl`` now
+opens a window on the pin's own layer around every signal pin: the pin, and on its three
+inner sides the layer's wide-metal spacing (0.072 um) and one track. An M4 window is 0.312
+um deep and 0.264 um high, and neighbouring windows merge. The script checks every window
+against the routed tile and stops if a shape of a net without a pin on that layer lies
+within spacing of one. On the routed tile snapshot (tile_r6) it wrote 192 M4 and 170 M5
+windows and found the 763 routed shapes near the edges clear (abstract_fix_1). With the
+windows made 1.5 um wider the same check stopped on 2,081 shapes.
+
+The router treats a block's obstructions apart from a cell's (``findInstancesObstructions``
+in its source, of which the probes below confirm the first two effects). It copies a
+block's obstructions on the layer below the top routing layer onto the top layer, it halves
+the capacity of a wide-via layer in every cell above a block's obstruction on the layer
+below, it blocks a layer wherever the block blocks the layers on both sides, and it widens
+each obstruction by the layer's largest spacing. With the abstract read as a block, M7
+keeps 1,010,530 of its 1,969,432 tracks (probe top_route_fix_p3). The router's copy without
+M6 spared M7, but the bands still lost half their tracks: with only the tile nets routed, a
+cell in a band shows 4 or 5 of its 9 M6 tracks taken with no wire in it (top_route_fix_p1).
+The earlier reading, that the router merges a block's obstructions into one box, does not
+match this router.
+
+The top now reads only the abstract (``ADDITIONAL_LEFS`` in ``flow/clb_fabric/config.mk``),
+so every stage, the detailed router and sign-off see ``clb_tile`` with its own M6. The
+router's copy and ``top-abstract`` are gone. ``tile_bands.tcl`` only removes the grid's
+whole-tile obstructions, and the grid is the same as before (top_route_fix_pdn: 1,856 V6
+vias onto the tiles' M6 pins, no M6 strap over a tile, no top obstruction left). For the
+full global route ``pre_grt.tcl`` marks ``clb_tile`` a core master, so that the router
+blocks exactly the tile's own shapes, and a block again as soon as the route returns,
+before the parasitics are estimated and the database is written (``tile_route_view.tcl``).
+A second master for the router was tried first, but swapping the tiles to a master without
+a Liberty cell stopped the tool (signal 11 in the timing engine's check of the swap).
+
+Both settings of M6 were then run on top_route_24's tree, read again from DEF with the new
+abstract, through the flow's global route stage at four threads: with the 0.25 reduction of
+the other layers (top_route_fix_1) and with none, as before (top_route_fix_2). The DEF
+keeps the placement and the connectivity of the tree database. It loses the do-not-touch
+marks and the locked status of the edge cells, which the stage does not use. The flow keeps
+M6 without reduction (``flow/clb_fabric/fastroute.tcl``). Overflow by place, in track units
+(from each database's cells, within 0.1% of the router's totals):
+
+=====================================  =============  ===============  ===============
+Place                                  top_route_24g  top_route_fix_1  top_route_fix_2
+=====================================  =============  ===============  ===============
+Tile edges on the strip side           5,327          3,910            2,558
+Other tile edges                       2,089          1,072            591
+Bands of tiles 0 and 3 to 7            1,349          423              148
+Kept M6 of tiles 0 and 3 to 7          2,736          850              281
+Tiles 1 and 2, beside the tx box       37,020         28,678           17,313
+West strip                             20,965         18,344           13,117
+Channels                               795            464              194
+M7 (router's report)                   27,115         23,185           16,324
+M5                                     12,707         12,072           8,231
+M3                                     14,875         12,618           7,809
+M6                                     12,858         4,108            1,284
+M2 and M4                              2,752          1,789            574
+Total                                  70,307         53,772           34,222
+=====================================  =============  ===============  ===============
+
+Edges are the cells within two gcells (1.14 um) of a tile's outline, the strip side being
+the west edges of tiles 0 to 3. Tiles 1 and 2 lie beside the tx box, and their overflow
+falls off with the distance from their west edge (M7 over the tiles in top_route_fix_1:
+6,994 in their westmost 10 um, 401 at 60 to 70 um). That part, the strip itself and the
+tree are left to the placement and clock work.
+
+The stage's timing after global routing is set by single nets that the router sent around
+the congestion. Setup reads -249.9, -391.9 and -807.2 ps in the three runs (TNS -7,400.6,
+-5,361.6 and -15,326.2 ps). The worst path of top_route_fix_1 ends on the tx read data net
+``_13127_`` in the west strip, whose guides add up to 443 um against 188 um in
+top_route_24g. The worst path of top_route_fix_2 ends on the frame bus net ``net9595``
+(``frm_wdata[36]`` to four tiles), with 1,357 um of guides against 297 um. The wire length
+rose from 1,381,142 to 1,431,721 um (top_route_fix_2).
+
+The detailed router's own report of run 22 (2,016 markers after six passes) was placed
+against the same classes:
+
+=====================================  ========  ======  =====  =====  ===========
+Class                                  Strip     East    Band   Kept   Other
+                                       side      edges                 edges
+=====================================  ========  ======  =====  =====  ===========
+M7 shorts (523)                        320       106     24     55     18
+V6 cut spacing (396)                   262       68      40     1      25
+M6 end-of-line keep-out (322)          241       39      27     0      15
+M6 shorts (294)                        189       29      47     14     15
+All (2,016, 14 in the channels)        1,334     291     182    79     116
+=====================================  ========  ======  =====  =====  ===========
+
+Two thirds lie within 1.2 um of the tiles' west edges beside the strip, where nets from the
+strip climb from the first band cells to M7 to run north and south over the tile. The grid
+is not the source: 33 of the 2,016 involve a supply net, and none of the 177 V6 spacing
+markers of the deck (clb_fabric_2) lies within 60 nm of the grid's V6 arrays, which keep
+their 0.078 um cut pitch. The grid is left as it is. The tile's own M6 now stands two
+tracks back from each band edge that the abstract shows (``flow/clb_tile/floorplan.tcl``),
+which gives the top's wires on a band's outer tracks their end-of-line room.
+
+Not checked in this pass: detailed routing of the new setting, and the sign-off ``macros``
+check, which reads run 22's database and the views in ``build/views``. Both wait for the
+tile views to be rebuilt with the new abstract (``make tile-views``) and a top run from the
+floorplan. The top's ECO stage starts its incremental route in a session of its own, with
+the tiles read as blocks, and was not changed.

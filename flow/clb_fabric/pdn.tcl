@@ -19,11 +19,10 @@ proc offset {low width core pitch} {
   um [expr {(($low + $width / 2 - $core) % $pitch + $pitch) % $pitch}]
 }
 
-# M6 over the tiles is the tiles' own, but the router's copy of their abstract shows no M6
-# obstruction, so the top's M6 pairs ran across every tile (top runs 15 to 18): through the
-# tiles' M6 wiring in the layout and through the open bands in the router's model. Each tile
-# is an M6 obstruction while the grid is made; tile_bands.tcl takes these away again and puts
-# the tiles' own M6 obstructions in their place.
+# M6 over the tiles is the tiles' own, and the bands that their abstract leaves open are for
+# the top's signals. Without a whole-tile M6 obstruction the top's M6 pairs ran across every
+# tile (top runs 15 to 18). Each tile is an M6 obstruction while the grid is made, and
+# tile_bands.tcl takes these away again.
 set m6 [[ord::get_db_tech] findLayer M6]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "clb_tile"} continue
