@@ -32,10 +32,8 @@ export FLOW_SDC = $(SDC_FILE)
 # paths of the chains get hold repair in the same run. Sign-off holds them in each mode.
 export CLB_SCAN_FREE = 1
 
-# hardened tile, from the tile's placed abstract and the timing views that sign-off reads
-export TILE_ABSTRACT_LEF ?= $(PROJECT_ROOT)/build/views/clb_tile.lef
-# the router's copy, whose M6 bands stand as the top's own obstructions (tile_bands.tcl)
-export TILE_LEF ?= $(PROJECT_ROOT)/build/views/clb_tile_route.lef
+# hardened tile, from the tile's abstract and the timing views that sign-off reads
+export TILE_LEF ?= $(PROJECT_ROOT)/build/views/clb_tile.lef
 export TILE_SLOW_LIB ?= $(PROJECT_ROOT)/build/views/clb_tile_slow.lib
 export TILE_FAST_LIB ?= $(PROJECT_ROOT)/build/views/clb_tile_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
@@ -80,10 +78,11 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/adopt.tcl
 export ENABLE_DPO = 0
 
 # clock tree
-# Timing repair waits for the constraints to be read again after the tree (post_cts.tcl). The
-# tree builder takes each tile's insertion delay from the clock tree path arcs of its view.
+# fab_clk's trunk, leaves and gate copies are built ahead of the tree builder, which then
+# builds pclk's tree alone (clock_trunk.tcl). Timing repair waits for the constraints to be
+# read again after the tree and the leaves to be balanced (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_SCRIPTS)/repair.tcl
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/pre_final.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
@@ -105,10 +104,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # top run 14).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Global routing keeps a small overflow, most of it in the open M6 bands over the tiles, which
-# the router counts at about half their tracks (top run 12, runs/top_route.rst). Detailed
-# routing is bounded, so that every stage after it runs and any violation left is counted. Its
-# first pass left 41,932 violations and each pass took 12 to 14 minutes at ten threads (top
-# run 15), so it stops after five.
+# Global routing keeps the overflow that its iterations leave (top_route_fix_2: 34,222, most
+# of it in the west strip and over the tiles beside the tx box). Detailed routing is bounded,
+# so that every stage after it runs and any violation left is counted. Its first pass left
+# 41,932 violations and each pass took 12 to 14 minutes at ten threads (top run 15), so it
+# stops after five.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 5

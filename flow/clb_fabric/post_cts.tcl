@@ -1,34 +1,12 @@
-# After the top's tree: each tile's clock pin gets a buffer of its own beside the pin, the
-# fab_clk scan chains are put in order of clock arrival, the tiles' clock pins are balanced
-# against the top's registers (tile_clocks.tcl), and the shared post-tree steps
-# (constraints read again, timing repair) follow.
-#
-# The tree builder hangs the tiles on its macro tree with the clock gates, and in top run 11
-# two tiles shared one leaf buffer, whose net reached a slew of 745 ps at their clock pins at
-# global route. A buffer at each pin keeps the long leaf wire off the tile's clock input.
+# After the top's tree: the chains walk the trunk's leaves by place (scan_order.tcl), every
+# leaf and tile clock pin is brought to one arrival (clock_balance.tcl), and the shared
+# post-tree steps (constraints read again, timing repair) follow. The trunk and its leaves
+# were built before the tree builder (clock_trunk.tcl), which builds only pclk's tree.
 
-set tile_clock_cell BUFx12f_ASAP7_75t_L
 set block [ord::get_db_block]
-set buffered 0
-foreach inst [lsort [lmap inst [$block getInsts] {
-  if {[regexp {^u_tile_[0-7]$} [$inst getName]]} { set inst } else continue
-}]] {
-  set name [$inst getName]
-  set pin [$inst findITerm fab_clk]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "$name has no clock net on fab_clk" }
-  set box [$pin getBBox]
-  # the pin is on the tile's south edge: the buffer stands in the channel below it
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {[[$inst getBBox] yMin] - 2500}]]
-  insert_buffer -buffer_cell $tile_clock_cell -load_pins [get_pins $name/fab_clk] \
-    -location [list $x $y] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  incr buffered
-}
-if {$buffered != 8} { error "buffered $buffered tile clock pins, expected 8" }
-puts "fabric: $buffered tile clock pins on buffers of their own"
-detailed_placement
+if {[$block findInst clock_trunk_centre] eq "NULL"} { error "fabric: the fab_clk trunk is missing" }
 
-# scan chains in order of clock arrival (scan_order.tcl), then the new scan hops buffered
+# scan chains by place over the leaves, then the new scan hops buffered
 # read twice, as the shared post-tree steps explain
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -41,9 +19,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# each tile's clock pin balanced against the top registers' mean arrival (tile_clocks.tcl)
+# leaves and tile clock pins at one arrival
 estimate_parasitics -placement
-source [file join [file dirname [info script]] tile_clocks.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The switch registers stand where switches.tcl put them (FIRM), beside the tiles' edges.
 # Timing repair gave one of them a larger size that overlapped a tap cell, which the

@@ -1,14 +1,9 @@
-# After the top's tree: each fab_clk chain (0 to 7) is put in order of clock arrival, latest
-# first, so that no scan hop runs from an earlier clock to a later one, apart from the few
-# between registers of one leaf net and the first hop: the register nearest the mean arrival
-# leads, since it reads the scan_in port.
-#
-# The chains were stitched by place after global placement (scan_top.tcl). The top's tree
-# spreads its registers' arrivals over a few hundred ps, and a hop from an early register
-# to a late one misses hold by that spread less the hop's own delay: 4,767 of the 7,506
-# hold misses after the tree of top run 11 were scan inputs. Here the chain keeps its
-# members. Registers that share a leaf net stay together and are walked by place, and the
-# groups follow one another from the latest mean arrival to the earliest.
+# After the top's tree: each fab_clk chain (0 to 7) keeps its members and walks them leaf by
+# leaf. The trunk's leaves arrive together (clock_trunk.tcl, clock_balance.tcl), so the
+# leaves follow one another by place from the chain's scan input, and the registers of a
+# leaf are walked by place too, so that no scan hop crosses the die. Ordering by arrival on
+# the stock tree had sent hops across the die and left 1,490 slew misses at the top (run
+# clb_fabric_2).
 #
 # Needs the constraints read with propagated clocks and parasitics estimated. Chain 8
 # (pclk) keeps its order, which must not end on a synchroniser's first stage.
@@ -89,25 +84,34 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   if {![llength $members]} { error "chain $chain has no top flops" }
 
-  # groups by leaf net, latest mean arrival first
+  # groups by leaf net
   set groups {}
   set before {}
   foreach inst $members {
     set leaf [[[$inst findITerm CLK] getNet] getName]
     dict lappend groups $leaf [list $inst {*}[::scan::centre $inst] [::scan_order::arrival $inst]]
   }
-  set keyed {}
-  dict for {leaf items} $groups {
-    set sum 0.0
-    foreach item $items { set sum [expr {$sum + [lindex $item 3]}] }
-    lappend keyed [list $leaf [expr {$sum / [llength $items]}]]
-  }
-  set here [::scan::centre [lindex $members 0]]
   set order {}
-  foreach group [lsort -real -decreasing -index 1 $keyed] {
-    set walked [::scan::walk [lmap item [dict get $groups [lindex $group 0]] {lrange $item 0 2}] $here]
+  # leaves of the balanced tree in a walk by place from the chain's scan input
+  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set centres {}
+  dict for {leaf items} $groups {
+    set count [llength $items]
+    dict set centres $leaf [list [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / $count}] \
+      [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / $count}]]
+  }
+  while {[dict size $centres]} {
+    set next ""
+    set nearest 1e18
+    dict for {leaf centre} $centres {
+      set distance [expr {abs([lindex $centre 0] - [lindex $here 0]) + abs([lindex $centre 1] - [lindex $here 1])}]
+      if {$distance < $nearest} { set nearest $distance; set next $leaf }
+    }
+    set walked [::scan::walk [lmap item [dict get $groups $next] {lrange $item 0 2}] $here]
     lappend order {*}$walked
     set here [::scan::centre [lindex $walked end]]
+    dict unset centres $next
   }
 
   # The first register reads scan_in, whose budget counts from the registers' mean clock
@@ -162,7 +166,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   set line "chain $chain flops [llength $order] leaf_groups [dict size $groups] late_hops before $late_before after $late_after worst_step_ps before $worst_before after $worst_after"
   puts $report $line
-  utl::info FLW 912 "Scan chain $chain in arrival order: [llength $order] flops in [dict size $groups] leaf groups, $late_after hops more than 20 ps to a later clock (was $late_before), the worst $worst_after ps (was $worst_before ps)."
+  utl::info FLW 912 "Scan chain $chain by place: [llength $order] flops in [dict size $groups] leaf groups, $late_after hops more than 20 ps to a later clock (was $late_before), the worst $worst_after ps (was $worst_before ps)."
 }
 puts $report "buffers removed $removed_buffers"
 close $report

@@ -1,0 +1,173 @@
+# fab_clk groups brought to one arrival, after the tree
+#
+# Every leaf of the trunk (clock_trunk.tcl) and every tile's clock pin is a group. A leaf's
+# arrival is the mean of its registers' clock arrivals at the slow corner; a tile's is its
+# pin's arrival plus the middle of the insertion delay that the tile's slow view gives. The
+# latest group sets the aim, and each earlier group gets delay cells at the input of its
+# driver, first at the shared branches and gate copies (by the smallest need of their
+# leaves), then at the leaves and tile drivers themselves. The gates' own leaves are
+# not groups: they must stay early. The arrivals are measured again
+# after each round. Expects the constraints read after the tree, propagated clocks and
+# placement parasitics.
+
+namespace eval ::clock_balance {
+  variable tolerance 4.0
+  variable rounds 3
+  variable coarse HB4xp67_ASAP7_75t_L
+  variable fine BUFx2_ASAP7_75t_L
+  variable count 0
+  variable inserted {}
+}
+
+proc ::balance_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
+  if {$path eq "NULL"} { error "clock balance: no clock arrival at $pin" }
+  sta::time_sta_ui [$path arrival]
+}
+
+# the middle of the tile view's insertion delay, from its clock tree path arcs
+proc ::balance_insertion {} {
+  set channel [open $::env(TILE_SLOW_LIB)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "clock balance: the tile view does not count in ps" }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind] $text -> value]} {
+      error "clock balance: no $kind in the tile view"
+    }
+    lappend values $value
+  }
+  expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+
+proc ::balance_driver_loads {inst} {
+  set net [[::balance_output $inst] getNet]
+  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+# each group's arrival: leaves by their registers, tile drivers by their tile
+proc ::balance_groups {insertion} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_(leaf|gated_leaf)_[0-9]+$} $name]} {
+      set values {}
+      foreach iterm [::balance_driver_loads $inst] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match ICG* [$master getName]]} continue
+        lappend values [::balance_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      if {[llength $values]} { dict set groups $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
+    } elseif {[regexp {^clock_tile_([0-7])$} $name -> tile]} {
+      dict set groups $name [expr {[::balance_arrival u_tile_$tile/fab_clk] + $insertion}]
+    }
+  }
+  return $groups
+}
+
+# a driver's clock input: A of a buffer, CLK of a clock gate
+proc ::balance_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+  return [$inst findITerm A]
+}
+
+proc ::balance_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm GCLK] }
+  return [$inst findITerm Y]
+}
+
+# the cell that drives a driver's input, whose other loads share a delay put there
+proc ::balance_parent {inst} {
+  set net [[::balance_input $inst] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc ::balance_delay {inst need cell_delays} {
+  set added 0
+  set tolerance $::clock_balance::tolerance
+  set pin [::balance_input $inst]
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach cell [list $::clock_balance::coarse $::clock_balance::fine] {
+    set delay [dict get $cell_delays $cell]
+    while {$need >= $delay - $tolerance} {
+      set name [$inst getName]_delay_[incr ::clock_balance::count]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/[[$pin getMTerm] getName]] -location $location \
+        -buffer_name $name -net_name $name
+      # the tool may add a number to the name it is given
+      lappend ::clock_balance::inserted [list [[::balance_parent $inst] getName] $cell]
+      set need [expr {$need - $delay}]
+      incr added
+    }
+  }
+  return $added
+}
+
+sta::worst_slack_cmd max
+set insertion [::balance_insertion]
+# delays at the slow corner as the first round's guess; later rounds learn from the result
+set cell_delays [dict create $::clock_balance::coarse 55.0 $::clock_balance::fine 16.0]
+set block [ord::get_db_block]
+set added 0
+for {set round 0} {$round < $::clock_balance::rounds} {incr round} {
+  set groups [::balance_groups $insertion]
+  if {$round == 0} { set aim [tcl::mathfunc::max {*}[dict values $groups]] }
+  # the first round's cell delays are guesses, so it fills three quarters of each need
+  set share [expr {$round == 0 ? 0.75 : 1.0}]
+  set worst 0.0
+  set late 0.0
+  dict for {name value} $groups {
+    set worst [expr {max($worst, $aim - $value)}]
+    set late [expr {max($late, $value - $aim)}]
+  }
+  utl::info FLW 941 [format "clock balance, round %d: %d groups, aim %.1f ps, earliest %.1f ps before it, latest %.1f ps after it" $round [dict size $groups] $aim $worst $late]
+  if {$worst <= $::clock_balance::tolerance} break
+
+  # shared drivers first: the smallest need of the groups below each
+  set shared {}
+  dict for {name value} $groups {
+    if {[string match clock_tile_* $name]} continue
+    set parent [::balance_parent [$block findInst $name]]
+    if {$parent eq ""} continue
+    if {![regexp {^clock_branch_[0-9]+$} [$parent getName]] && ![string match ICG* [[$parent getMaster] getName]]} continue
+    set need [expr {$share * ($aim - $value)}]
+    set key [$parent getName]
+    if {![dict exists $shared $key] || $need < [dict get $shared $key]} { dict set shared $key $need }
+  }
+  # a branch or gate whose every leaf has registers takes the shared part
+  dict for {name need} $shared {
+    set parent [$block findInst $name]
+    set complete 1
+    foreach iterm [::balance_driver_loads $parent] {
+      set leaf [[$iterm getInst] getName]
+      if {[string match *_delay_* $leaf] || ![dict exists $groups $leaf]} { set complete 0 }
+    }
+    if {!$complete} continue
+    incr added [::balance_delay $parent $need $cell_delays]
+    foreach iterm [::balance_driver_loads $parent] {
+      set leaf [[$iterm getInst] getName]
+      dict set groups $leaf [expr {[dict get $groups $leaf] + $need / $share}]
+    }
+  }
+  dict for {name value} $groups {
+    incr added [::balance_delay [$block findInst $name] [expr {$share * ($aim - $value)}] $cell_delays]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # each delay cell's own delay, for the next round's counts
+  set measured {}
+  foreach item $::clock_balance::inserted {
+    lassign $item name cell
+    dict lappend measured $cell [expr {[::balance_arrival $name/Y] - [::balance_arrival $name/A]}]
+  }
+  dict for {cell values} $measured {
+    dict set cell_delays $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+utl::info FLW 942 "clock balance: $added delay cells in front of leaves, branches and tile drivers"
