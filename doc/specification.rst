@@ -10,14 +10,14 @@ times, at R0, in the top ``clb_fabric``.
 =====  ==========  =========================  =========  =================================
 Level  Module      Planned cells              Instances  Layers
 =====  ==========  =========================  =========  =================================
-Tile   clb_tile    25,000                     8          M1 to M6, a third of M6 left to
+Tile   clb_tile    25,621                     8          M1 to M6, a third of M6 left to
                                                          the top
-Top    clb_fabric  14,000 of its own          1          signals to M7, power M7 to M9
+Top    clb_fabric  35,879 of its own          1          signals to M7, power M7 to M9
 =====  ==========  =========================  =========  =================================
 
 Ports, registers, frame formats, stream formats and reset behaviour are defined in the
-Interface chapter. This chapter gives the structure, the clocking, the floorplan, the
-power grid and the derivation of the main sizes and margins.
+Interface chapter. This chapter gives the structure, the clocking, the size of each level,
+the floorplan, the power grid and the derivation of the main sizes and margins.
 
 Clocks and modes
 ----------------
@@ -48,17 +48,17 @@ crossbar pattern and the frame formats are defined in the Interface chapter.
 
 Sizes at N = 12:
 
-=============================  =====================================
-Item                           Count
-=============================  =====================================
-modules                        2N = 24
-module inputs (crossbar muxes) 16N = 192, each (12 + N):1 = 24:1
-cluster sources                48 + 4N = 96
-frames                         4N = 48, 72 flops each
-configuration flops            48 x 72 = 3,456
-module registers               8N = 96
-clock gates                    48 frame gates and 24 module gates
-=============================  =====================================
+==============================  =====================================
+Item                            Count
+==============================  =====================================
+modules                         2N = 24
+module inputs (crossbar muxes)  16N = 192, each (12 + N):1 = 24:1
+cluster sources                 48 + 4N = 96
+frames                          4N = 48, 72 flops each
+configuration flops             48 x 72 = 3,456
+module registers                8N = 96
+clock gates                     48 frame gates and 24 module gates
+==============================  =====================================
 
 Each multiplexer stores its select as 5 encoded bits, decoded to one-hot beside it,
 because the kit has no multiplexer cell and a one-hot AND-OR tree is about 70 ps faster
@@ -193,6 +193,157 @@ edges after the ready source falls. The tx buffer keeps its ready source high on
 at least 4 entries would be free, so 3 late beats always fit, and six entries keep the
 stream at full rate while the SoC takes a beat every cycle.
 
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+fab_clk reaches the top's registers and the tiles through a trunk that the flow builds
+from the floorplan, and the tree builder builds only pclk's tree. The tiles stand in two
+columns of four rows, and each tile's clock pin lies on its south edge, in the channel
+below it. The trunk is an H-tree in the channels. It rises from the port up the middle
+channel to the centre of the four channel levels, splits to a south and a north node,
+then to the four levels, then west and east along each channel to an end node under each
+tile's pin. Every node is one BUFx12f, and the branches of each level are mirrored, so
+the eight end nodes arrive together::
+
+      tile 3 pin    tile 7 pin       level 3  (295.4 um)
+          E3 --- L3 --- E7
+                  |
+                  N                  north node
+                  |
+          E2 --- L2 --- E6           level 2  (200.3 um)
+                  |
+                  C                  centre (152.8 um)
+                  |
+          E1 --- L1 --- E5           level 1  (105.3 um)
+                  |
+                  S                  south node
+                  |
+          E0 --- L0 --- E4           level 0  (10.3 um, south strip)
+                  |
+                 rise
+                  |
+                port
+
+The south and north nodes sit halfway between their two levels; the figure is not to
+scale. A tile's region is the tile with the half channels and strips around it. Below each
+end node the region's registers are split into leaves of at most 16 within 40 um, each on a
+BUFx6f, and the leaves into branches of at most six within 70 um, each on a BUFx12f, with a
+repeater every 45 um between an end node and a far branch. The gated registers are split
+the same way, and each group of leaves gets a copy of its clock gate beside it, whose
+clock input is a sink of the region like a register. One gate that drove its registers'
+whole spread left them 300 to 450 ps after the free registers. The clock gates have
+leaves and branches of their own.
+
+A tile's registers are clocked one view insertion delay (196 to 234 ps at SS, 215 ps in
+the middle) after its pin, so the tile's driver hangs on the level net beside its end node,
+one stage ahead of the region's leaves. After the tree, every leaf and tile pin is a group:
+a leaf's arrival is the mean of its registers', a tile's is its pin's arrival plus 215 ps.
+The latest group sets the aim, and each earlier group gets delay cells (HB4xp67 and
+BUFx2) in front of its driver, first at the branches, by the smallest need of their leaves,
+then at the leaves and tile drivers. The scan chains walk the leaves by place, so no
+scan hop crosses the die. runs/top_clock.rst keeps the trials and figures.
+
+Size
+----
+
+The planned size of each level is its cell count after the flow's synthesis (slow corner,
+LVT and SLVT, no ABC adder map), before scan, the clock tree and repair. The tile's
+figures come from the synthesis of run tile_route_6 (commit d012114), the netlist that
+sign-off run clb_tile_6 also read. The top's come from the synthesis of run top_place_10,
+on the RTL of commit 29cf8e0.
+
+Tile
+~~~~
+
+The tile keeps its hierarchy through synthesis, so the synthesis report gives each unit's
+count directly.
+
+=====================================  =========  ==========  ======  ======
+Unit                                   Instances  Cells each  Cells   Flops
+=====================================  =========  ==========  ======  ======
+crossbar multiplexers, clb_xbar_mux    192        51          9,792
+slot frames, clb_slot_frames           24         374         8,976   3,456
+modules, clb_module (own cells)        24         255 to 256  6,121   120
+frame port, clb_frame_port             1          536         536     152
+breakpoints, clb_timing_break          120        1           120
+clock gates, clb_clock_gate            73         1           73
+clusters and tile level                3          1           3
+total                                                         25,621  3,728
+=====================================  =========  ==========  ======  ======
+
+The slot frames hold 3,456 inverters, one for each frame flop, which turn its QN into Q
+at the module boundary. N = 12 was chosen as the value that brings the tile nearest the
+first estimate of 25,000 cells, and the count lies 2.5% above it. Placement of
+tile_place_7, on the same netlist with scan and port buffers, gave 26,224 cells.
+
+Top
+~~~
+
+The top is synthesised flat, with the tiles as black boxes, so its synthesis report gives
+each unit's flops but not its gates. The gates of the netlist were assigned to units by
+tracing each one forward to the registers that it feeds. A gate that feeds the registers
+of several units (2,044 gates) is shared evenly among them, and a gate that feeds
+only tile pins or ports goes with the unit that drives it.
+
+==============================================================  ======  =====
+Unit                                                            Cells   Flops
+==============================================================  ======  =====
+clb_switch, switching of the eight tile switches                11,787  768
+clb_switch, switching of the stream sinks (``u_sinks``)         3,900   256
+clb_top_frames held by the eight tile switches (37 frames)      5,746   3,240
+clb_top_frames held by the stream sinks (12 frames)             1,903   936
+clb_stream_tx                                                   6,214   1,804
+clb_stream_rx                                                   2,006   1,032
+clb_frame_bus                                                   1,566   242
+clb_frame_engine                                                817     251
+clb_scrubber                                                    730     169
+clb_registers                                                   477     93
+clb_apb_cdc                                                     381     80
+clb_apb_slave                                                   242     92
+mode control, tile reset and bypass registers, reset            110     39
+synchronisers, ties
+total                                                           35,879  9,002
+==============================================================  ======  =====
+
+The first estimate was 14,000 cells. The switching logic alone takes 15,687 and the top
+frames another 7,649. Each of the 1,024 switch registers (768 tile routing inputs and 256
+stream sink bits) has its own 8:1 multiplexer whose 3-bit select is decoded to one-hot
+beside it. The kit has no multiplexer cell and the flop that synthesis uses (DFFHQNx1) has
+only an inverted output, so a switched bit takes about 15 cells for the register, the
+decode, the AND-OR of eight candidates and the inverters of its select and output. The top
+frames hold 49 frames of 72 bits (3,528 flops), and each of the nine holders keeps its own
+72-bit read register and read multiplexer, because a frame is held beside the switches
+that its selects drive. That adds 648 flops, 49 clock gates and about 3,400 gates of read
+gating, address decode and write enables.
+
+The synthesis of top run 22 gave 35,364 cells, and the first top synthesis (run top_synth,
+commit c7673ba) 34,831. The kept tx entry net of commit 29cf8e0 adds 515 cells, almost all
+of them in ``clb_stream_tx``.
+
+Size check
+~~~~~~~~~~
+
+The setting ``cells`` in each level's locked sign-off limits is the expected size given to
+sign-off's size check. The check reads the synthesised netlist that the level's sign-off
+configuration names, sets buffers and ties aside, and holds the remaining count to at most
+1.5 times that setting. Cells inside the tiles are not counted at the top.
+
+=====  ===============  =======  =====================  ======  ==============  ======
+Level  ``cells``        Bar      Netlist read           Cells   Buffers and     Result
+                                                                ties aside
+=====  ===============  =======  =====================  ======  ==============  ======
+Tile   50,000           75,000   tile_route_6           25,621  24,320          pass
+Top    28,000           42,000   top run 22             35,364  33,248          pass
+=====  ===============  =======  =====================  ======  ==============  ======
+
+Both levels pass in runs clb_tile_6 and clb_fabric_2. Run size_top read the same top
+netlist again and passed, and run size_tile passed on a later synthesis of the tile (25,597
+cells, 24,320 with buffers and ties aside). The tile's planned 25,621 cells are about half
+its setting. The top's planned 35,879 cells lie above its setting of 28,000 but inside the
+bar, since top_place_10's netlist has 2,359 buffers and ties and so counts 33,520 against
+42,000. The check has not yet read that netlist, because the top's sign-off configuration
+names the work folder that holds top run 22.
+
 Floorplan
 ---------
 
@@ -230,6 +381,9 @@ The limit is 3% per rail at 1.25 times peak power, which is 2.4% at the peak wor
 power. Drops of the two levels add, so the limit is shared as 0.5% inside the tile and
 1.9% on the top grid. Because the tile pitch is not a multiple of the bump pitch, each
 instance sees the bumps differently, and the top's analysis covers every instance.
+
+The grid as built, its straps and vias, the feed of each instance and the measured drops
+are given in the Power grid manual.
 
 Scan
 ----
