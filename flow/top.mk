@@ -97,8 +97,10 @@ top-grt:
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(TOP_MAKE) do-5_1_grt
 
+# detailed routing starts only from a global route without overflow
 top-route:
 	test -f $(TOP_RESULTS)/5_1_grt.odb
+	python3 $(TOP_ROOT)/scripts/grt_overflow.py $(TOP_WORK)/logs/asap7/clb_fabric/base/5_1_grt.log
 	$(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final:
