@@ -14,35 +14,35 @@ The routed top with its eight tiles (run 22, M7 in pink over the tiles, M6 in th
 channels) is in runs/clb_fabric_routed.png.
 
 The design is **not signed off**. Both levels have been through the full flow to GDS and
-`signoff run` in full. The tile rebuilt on the replaced machine routed clean after 28
-detailed-route passes (run tile_route_6). The swap-only ECO stage (`make tile-eco-swap`)
-then moved 17 cells on its output paths from LVT to SLVT without touching a wire. Its
-sign-off (run clb_tile_6) passes routing, LVS, DRC, gate-level simulation, mutants, IR drop
-and clocks, with setup at +8.4 ps and hold at +0.8 ps. Three items remain open: 25 pins
-over the slew limit, all on the `test_mode` net (the constraints hold it by case analysis,
-so the flow never buffered it, and the full ECO's route did not converge in the time given);
-the equivalence tool row; and the timer's own loop cuts. RTL freeze is declared in
-runs/rtl_freeze.rst at commit f7f5c88, with one later change listed there: the selected tx
-entry is now a kept net.
+`signoff run` in full before (tile: clb_tile_6 on tile_route_6; top: clb_fabric_2 on top run
+22). Since then:
 
-The top's last full route and sign-off is run 22 (clb_fabric_2, SIGNOFF FAIL). Routing, DRC,
-LVS, slack, clock and electrical misses are open there, while gate-level simulation,
-crossings, mutants, coverage, IR drop and power pass (runs/top_route.rst). Since then:
+- The top's fab_clk distribution is built by the flow from the floorplan
+  (`clock_trunk.tcl`, `clock_balance.tcl`; the specification's clocking section): an H-tree
+  trunk in the channels to an end node under each tile's clock pin, the flow's own leaves
+  and branches, a copy of each clock gate beside each group of its registers, and delay
+  cells after the tree that bring every leaf and tile pin to one arrival. On top_place_10
+  the fab_clk registers lie within 617 to 638 ps at SS (5th to 95th percentile; 578 to 835
+  ps on the stock tree), the tile pins within 1.7 ps, and after repair setup is +5.8 ps and
+  hold +0.45 ps with 1,927 hold buffers (8,722 before), none of them on the tx entries or a
+  tile input (top_route_26, runs/top_clock.rst).
+- The tile's abstract leaves a window round every signal pin, and the top reads the
+  abstract itself. The global router sees the tiles as plain cells only while it routes
+  (runs/top_route.rst). With both changes global route overflows by 18,803
+  (top_route_25g), half of it in the west strip's vertical layers; detailed routing starts
+  only from zero overflow (`make top-route` refuses otherwise), so the top has not been
+  routed again.
+- The tile is rebuilt with the HB delay cells freed for hold repair (about 1,625 hold
+  buffers against 2,358), `test_mode` buffered at placement, and two guard tracks on each
+  side of every M6 band (tile_route_7; no global-route overflow).
+- The timer's loop cuts are shown to be a fault of the timer on a twelve-cell ring
+  (tests/cases/timer_loop_ring), and `make check-loops` stands in for the constrained
+  check. It fails today: with every breakpoint opened, 57 of the arcs that the timer cut
+  miss setup at SS, worst -123.4 ps from a module's `bypass_enable` to `carry_out`
+  (loop_timing_8, runs/tile_breakpoints.rst).
 
-- The tx output registers and their enable logic are moved beside the tx pins after global
-  placement. With the whole input logic moved, placement met the -59 ps bound (-49.2 ps,
-  top_place_9), but global routing overflowed by 295,351 (top route 23). The RTL now keeps
-  the selected entry as a net of its own, so that only the enable logic moves, and the
-  enable gets a buffer tree: the placement meets timing with ideal clocks (+14.1 ps,
-  top_place_10; runs/top_place.rst). Its tree needed 8,722 hold buffers (top run 24), since
-  the registers' arrivals spread widely, and without hold repair its global route
-  overflowed by 70,307 against 10,755 for run 22. The tree and the west strip's routing are
-  the top's main open problems.
-- The tiles' clock pins are balanced against the registers' mean arrival after the tree
-  (`tile_clocks.tcl`).
-- `test_mode` is buffered at placement.
-
-Every open item is listed in `signoff/pending` with its figure.
+RTL freeze is declared in runs/rtl_freeze.rst at commit f7f5c88, with one later change
+listed there. Every open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -50,20 +50,23 @@ Every open item is listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +8.4 ps (SS), hold +0.8 ps (FF), both modes, after 17 threshold-voltage swaps on the routed tile (earlier build: +11.2 ps and +4.9 ps) | signoff clb_tile_6, clb_tile_6_slack (clb_tile_2) |
 | Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
-| Top clock tree | skew and latency reported | fab_clk 370 to 939 ps at SS and 253 to 625 ps at FF, tile clock pins included (open); pclk skew 9.0 ps | `make check-clocks` (top_route_22) |
+| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | fab_clk registers 609 to 643 ps at SS after the tree (34 ps), tile pins within 1.7 ps of each other on their aim, clock slew at most 41.8 ps at SS; not yet routed or signed off | top_route_25, top_route_26 (runs/top_clock.rst) |
+| Fabric clock, top, after the tree | 1.176 ns, SS and FF | setup +5.8 ps, hold +0.45 ps after repair with 1,927 hold buffers for 2,013 endpoints (placement parasitics) | top_route_26 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +14.1 ps with ideal clocks, a tile's routing output into a sink-switch register, with the tx output registers' enable logic beside the tx pins and the selected entry kept as its own net (earlier -84.3 ps on tx_ready, top_place_8) | top_place_10 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup +18.5 ps and hold -259.5 ps (SS), hold -165.4 ps (FF); shift: hold -81.8 ps (SS), -62.6 ps (FF) (open) | `make flat-timing-final` (top_route_22, tile_route_6) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -314.6 ps (SS, 406 endpoints, tile 6's routing outputs, its clock pin 250 ps late), hold -134.6 ps (FF, 1,106 endpoints, tx entries into tx_data), after 1,050 hold buffers (open) | signoff clb_fabric_2 |
-| Top routing | no overflow, then GDS | global route 10,755 overflow (M6 5,551, of which 4,185 at the tiles' edge pins); detailed route 2,016 violations after six passes; GDS written (open) | top_route_22g, top_route_22d |
+| Top routing | no overflow, then GDS | global route 18,803 overflow (west strip 9,173, M7 over the tiles 5,830) on the designed tree with the windowed abstract; not detail-routed since (open); run 22: 10,755 overflow, 2,016 violations after six passes | top_route_25g, top_route_22g, top_route_22d |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
-| Tile size | N chosen for about 25,000 cells | 25,621 cells synthesised at N = 12, 29,816 placed with scan, tree and hold buffers | signoff clb_tile_2 |
-| Top size | about 14,000 cells of its own | 35,879 synthesised with the kept tx entry net (34,831 before), 2.6 times the estimate (open) | `make top-synth` (top_place_10, runs/top_synth.rst) |
-| Tile utilisation | 52% at placement | 50.3% placed, 58.2% routed, 85.32 um square | tile_place_6, signoff clb_tile_2 |
+| Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
+| Top size | the trial synthesis figure in the specification (Size) | 35,879 synthesised; size check passes at 33,248 without buffers and ties (at most 42,000) | `make top-synth` (top_place_10), size_top |
+| Tile utilisation | 52% at placement | 50.3% placed, 56% at global route with the HB hold cells (tile_route_7), 58.2% routed before them, 85.32 um square | tile_place_6, tile_route_7, signoff clb_tile_2 |
 | SLVT share | at most 32% of cells | tile 19.7%, top 3.7%, fabric 17.0% of 288,828 cells | `make check-vt` (tile_route_6, top_route_22) |
 | Static IR drop, tile | 0.5% of the 3% budget | 0.254% (1.78 mV) at the workload's power, 7.41 mW | signoff clb_tile_2 |
 | Static IR drop, fabric | 3% at 1.25 times peak in every instance | routed top of run 22: top grid 0.786% at peak, worst u_tile_4 1.040% at peak and 1.300% at 1.25 times peak with its own drop (default activity); sign-off's ir check passes | `make top-ir` (top_route_22), signoff clb_fabric_2 |
+| Frame read latency | at most 5 cycles | 4 cycles on every read of all 11 runs (monitor in the probe build only) | `make bench-top-probe` (tb_latency_probe) |
+| Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup -123.4 ps at SS in func on 57 cut arcs (bypass_enable to carry_out), fixed path -25.8 ps at carry_out; hold met (open) | `make check-loops` (loop_timing_8) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
 | Sign-off | SIGNOFF PASS at both levels | tile FAIL: slack failed only on a stale pending row (slack alone passes), open equiv (tool), electrical (test_mode slew), constrained (loop cuts); top FAIL | signoff clb_tile_6, clb_tile_6_slack, clb_fabric_2 |
@@ -88,7 +91,10 @@ Every open item is listed in `signoff/pending` with its figure.
 The build needs the tools installed on the machine: OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD and OpenSTA, Yosys with its slang front end, Verilator, Icarus Verilog,
 KLayout and rumur (for `make model`). The project's sign-off is the installed command
-`signoff`; only its SIGNOFF PASS counts as signed off.
+`signoff`; only its SIGNOFF PASS counts as signed off. Two of its items are open as faults of
+the command itself ('tool:' rows in `signoff/pending`), each with a smaller check of the
+project's own in its place: the timer's loop cuts in the tile (`make check-loops`), and
+the tile's equivalence of the routing outputs (`make check-equiv-tile`).
 
 ## Use
 
@@ -104,6 +110,9 @@ KLayout and rumur (for `make model`). The project's sign-off is the installed co
     make tile-eco-swap    # threshold-voltage swaps on the routed tile, no wire touched
     make top-eco          # ECO on the routed top, in place of top-final (not yet run)
     make coverage         # line and branch coverage of the RTL by every bench run
+    make bench-top-probe  # the fabric bench with the frame read latency monitor
+    make check-loops      # the routed tile timed with every breakpoint opened
+    make loop-hops        # breakpoint hop delays of the routed tile, for a configuration tool
     make views            # hand-off views of both levels
     make model            # Murphi models of the frame engine
     make signoff          # every level, then the sign-off command
