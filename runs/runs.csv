@@ -95,3 +95,11 @@ top_route_fix_1,clb_fabric,b3e976d,global route,-391.9,-5361.6,-388.7,53772,,,,t
 top_route_fix_2,clb_fabric,b3e976d,global route,-807.2,-15326.2,-336.1,34222,,,,as top_route_fix_1 with M6 unreduced (the flow's setting): M7 16324 M5 8231 M3 7809 M6 1284; tile edges 591 plus 2558 on the strip side; bands 148; worst setup on net9595 (frm_wdata[36]) with 1357 um of guides against 297
 function_top_latency,clb_fabric,4a8fcf7,function,,,,,,,,signoff run --only lock design bench mutants with the read latency monitor in the bench behind FRAME_READ_PROBE: all four pass; bench 15 of 15 in 48.5 s at a load of 11 to 13; mutants 26 of 30 and 15 of 20 in control logic (the same nine survivors)
 tb_latency_probe,clb_fabric,4a8fcf7,function (probe build),,,,,,,,make bench-top-probe: frame read latency 4 cycles at most and at least on every read of all 11 runs (limit 5); seen failing with +read_latency_limit=3 and on two RTL copies with a late result (6 cycles) and a missing scrub result
+top_clock_1,clb_fabric,6d1f73c~,clock tree,,,,,,,,scratch on top_place_10: fab_clk trunk to eight end nodes and the tree builder on each region's registers and gates and each gated net: tile pins 331 to 344 ps; registers 484 to 936 ps at SS (5th to 95th percentile); a region 60 to 220 ps wide; not kept
+top_clock_2,clb_fabric,6d1f73c~,clock tree,,,,,,,,scratch: the flow's own leaves (16 within 24 um) and branches; one x1 gate per gated net: registers 385 to 871 ps; a gate took 114 ps and its root wire 92 ps; not kept
+top_clock_3,clb_fabric,6d1f73c~,clock tree,,,,,,,,scratch: gates at x4 and repeaters every 45 um: registers 396 to 810 ps; tile pins 341 to 352 ps; not kept
+top_clock_4,clb_fabric,6d1f73c~,clock tree,,,,,,,,scratch: a gate copy per group of gated leaves (271 copies of 64 gates) and tile drivers on the level nets: registers 410 to 624 ps before the balance; tile pins 317.4 to 319.0 ps
+top_route_25,clb_fabric,91e8469~,clock tree,5.0,0,-54.8,,,,,top_place_10 through the designed trunk with the balance (2636 delay cells) and setup repair only: fab_clk registers 609.3 to 643.3 ps at SS; tile pins 405.5 to 407.2 ps (aim less 215 ps); hold unrepaired
+top_route_25g,clb_fabric,91e8469~,global route,,,,18803,,,,top_route_25 read again with the windowed abstract (DEF round trip) and global-routed with the tiles read as cells: M7 7607 M3 5410 M5 4817 M6 723; west strip 9173; M7 over the tiles 5830; strip-side tile edges 1729
+top_route_26,clb_fabric,91e8469,clock tree,5.8,0,0.5,,,,,top_place_10 through the designed trunk; balance with shared delay at branches and gate copies (1313 delay cells; every leaf within 37 ps before the aim); hold repair after setup repair with the fixed switch registers released: 2013 hold endpoints; 1927 hold buffers (894 scan hops; 557 logic; 387 rx port registers; 47 switch registers; 12 tile outputs); clock slew at most 41.8 ps at SS; 2840 clock cells 407 um2
+tile_route_7,clb_tile,6d1f73c,global route,2.9,,,0,,3885,,make tile-synth to tile-back at eight threads with the HB cells freed; test_mode buffered at placement; M6 guard tracks: placement 50% and 3454 um2; about 1625 hold buffers at an 8 ps margin (one endpoint left at -12.9 ps); global route without overflow at 56%; detailed route under way (17787 5696 4890 violations after passes 0 to 2)
