@@ -186,3 +186,37 @@ ir and clocks among them. Setup is +8.4 ps and hold +0.8 ps. The slack check fai
 its pending row, which no longer had anything to cover; that row is removed, and the slack
 check alone then passed 30 of 30 items (run clb_tile_6_slack). Still open: equiv (the tool
 row), electrical (the 25 ``test_mode`` pins) and constrained (the timer's loop cuts).
+
+Rebuild with hold cells, buffered test_mode and band guards (tile_route_7)
+-------------------------------------------------------------------------
+
+The tile was built again from synthesis with three changes:
+
+- The HB delay cells are free for hold repair. The platform's ``*xp*`` pattern had barred
+  them with the weak xp logic cells, so the project now lists the weak cells by name for
+  both levels (``flow/cells.mk``). HB4xp67 takes the area of a BUFx4 and gives several times
+  its delay.
+- ``test_mode`` is buffered by the placement's design repair, with its case analysis lifted
+  for that step (``flow/common/uncase_repair.tcl``), as at the top. The routed tile of
+  clb_tile_6 had 25 pins on it over the slew limit.
+- The tile keeps two M6 tracks clear on each side of every reserved band, beyond what its
+  abstract shows, so that the top's wires on a band's outer tracks get end-of-line room.
+  The floorplan check now expects keep-outs over 34 of every 90 tracks (38.1% of the height).
+
+=====================================  =====================  =====================
+Figure                                 tile_route_5 / 6       tile_route_7
+=====================================  =====================  =====================
+hold buffers after the tree            2,358                  about 1,625
+area added by hold repair              not recorded           4.5%
+utilisation placed / global route      50.3% / 58.2%          50% / 56.2%
+global route overflow                  0                      0
+detailed route, first three passes     16,494 4,937 4,601     17,787 5,696 4,890
+=====================================  =====================  =====================
+
+Of the 1,628 hold buffers in the tile after its tree, 1,551 (95%) are on scan hops, 75 on
+the frame port's input registers and 2 inside the clusters. The chains are stitched by
+place inside each slot region, so a hop joins two neighbours on one leaf or on two leaves
+of one region, and its only delay is the flop's own clock-to-Q. The hold margin of 8 ps
+comes on top of the skew between the two leaves. No run at another margin or chain order
+has been made, so their separate shares are not measured. One endpoint (a frame register's
+scan input in slot 10 of cluster 1) was left at -12.9 ps by the repair.
