@@ -16,6 +16,11 @@ DEF. Neither grid script has changed since those runs. Positions are in um from 
 south-west corner at the top and from the tile's south-west corner in the tile. The die
 is 205.2 by 395.28 um and its core starts 1.08 um in from each edge.
 
+From top run 27 on, the west strip is 30.24 um wide, so the die is 220.32 um wide and every
+tile stands 15.12 um further east than in the tables below. A tile of column 0 then has
+its nearest bump column 14.76 um inside its west edge, and one of column 1 has it 9.72 um
+inside. The grid scripts are unchanged, but no drop has been measured on that floorplan.
+
 Bumps
 -----
 

@@ -360,10 +360,13 @@ um chosen so that the tile pitch is not a multiple of the 45 um bump pitch. The 
 legal channel is taken (9.72 um, pitch 95.04 um at T = 85.32 um), because the top's own
 wires between the switches, the frame bus and the tile edges need every track that the
 channels give. A west strip
-of about 15 um holds the stream registers, the buffers and the sink switches, and a
+of about 30 um holds the stream registers, the buffers and the sink switches, and a
 south strip of about 15 um holds APB, the crossing, the frame engine, the scrubber and
-the clock roots. Each tile edge's switches sit in the channel or strip beside that edge.
-The die is about 15 + 2T + 16 um wide and 15 + 4T + 32 um high for a tile side T.
+the clock's port buffer. Each tile edge's switches sit in the channel or strip beside
+that edge. The stream units' 256-bit buses run north and south along the west strip,
+and at 15 um its vertical layers overflowed by 9,173 at global route (top_route_25g),
+against 22 at 30 um (top_route_27). The die is about 30 + 2T + 16 um wide and
+15 + 4T + 32 um high for a tile side T (220.32 by 395.28 um at T = 85.32 um).
 The tx pins are packed around ``tx_ready`` between rows 1 and 2, since ``tx_ready``
 loads every tx output register within the cycle.
 

@@ -1,4 +1,4 @@
-# written by scripts/bumps.tcl for a 205.200 395.280 um die; regenerate it with make top-sources, never by hand
+# written by scripts/bumps.tcl for a 220.320 395.280 um die; regenerate it with make top-sources, never by hand
 # 45 bumps at a 45.000 um pitch, VDD where i + j is even; each feeds on its own rail's M9 straps under its landing
 [power]
 sources.VDD = [

@@ -2,6 +2,10 @@
 
 namespace eval fabric {
   variable strip 15000
+  # The west strip holds the stream units, their buffers and the sink switches, whose 256-bit
+  # buses run north and south along it: at 15 um its M3 and M5 overflowed by 8,000 at global
+  # route (top_route_25g).
+  variable west_strip 30000
   variable core_inset 1080
   variable bump_pitch 45000
   variable pitch_clearance 500
@@ -63,6 +67,7 @@ proc fabric::pitch {tile quantum} {
 # Die, core and tile origins from the tile's size. Tile t sits in column t / 4 and row t % 4.
 proc fabric::geometry {tile_width tile_height} {
   variable strip
+  variable west_strip
   variable core_inset
   variable grid_x
   variable grid_y
@@ -71,7 +76,7 @@ proc fabric::geometry {tile_width tile_height} {
 
   set pitch_x [pitch $tile_width $grid_x]
   set pitch_y [pitch $tile_height $grid_y]
-  set west [snap_up $strip $grid_x]
+  set west [snap_up $west_strip $grid_x]
   set south [snap_up $strip $grid_y]
   set width [expr {$west + 2 * $pitch_x}]
   set height [expr {$south + 4 * $pitch_y}]
