@@ -607,3 +607,40 @@ check, which reads run 22's database and the views in ``build/views``. Both wait
 tile views to be rebuilt with the new abstract (``make tile-views``) and a top run from the
 floorplan. The top's ECO stage starts its incremental route in a session of its own, with
 the tiles read as blocks, and was not changed.
+
+Top run 27: the designed tree and a wider west strip
+-----------------------------------------------------
+
+Top run 27 is the first top built from the floorplan with every change of this stage:
+the tile abstract with its pin windows (from tile_route_6's routed database), the tiles
+read as plain cells by the global router, the designed fab_clk distribution with hold
+repair (runs/top_clock.rst), and a west strip of 30.24 um in place of 15.12 um.
+
+The west strip was the cause of most of the overflow that was left once the tree was
+designed. On top_place_10's placement with the same tree and abstract (top_route_25g),
+9,173 of 18,803 overflow lay in the west strip, on M3 and M5 (the vertical layers) and M7.
+The strip holds the stream units, whose 256-bit entry and data buses run north and south
+along it, and the sink switches, in 15 um beside the tiles' west edges.
+
+========================================  ==============  ==============  ===============
+Figure                                    top run 22      top_route_25g   top run 27
+========================================  ==============  ==============  ===============
+West strip                                15.12 um        15.12 um        30.24 um
+Tree                                      stock           designed        designed
+Setup at placement, ideal clocks          -68.5 ps        +14.1 ps        +25.2 ps
+Hold buffers after the tree               1,050           none (setup)    1,723
+Setup / hold after the tree (estimate)    -138.0 / n.a.   +5.0 / -54.8    0.0 / 0.0
+Global route overflow                     10,755          18,803          43
+  of it in the west strip                 most            9,173           22
+Setup / hold at global route              n.a.            n.a.            -101.4 / -92.7
+========================================  ==============  ==============  ===============
+
+The 43 cells left are spread: 22 in the west strip, 16 at tile edges, 3 at the strip-side
+edges and 2 over a band. The timing at global route is worse than after the tree because
+the trunk does not stay balanced on the global routes. The north node's net got 246 um of
+guides for a 95 um run, against 130 um for the south node, and the end nodes of levels 2
+and 3 arrive 30 to 45 ps after those of levels 0 and 1, so the tile pins spread from 371
+to 418 ps and the registers from 566 to 645 ps (5th to 95th percentile) with global-route
+parasitics. The trunk has to be routed as drawn (pre-routed on the upper layers, or
+balanced again on the global routes) before detailed routing. ``make top-route`` refuses
+to start from a global route with overflow, so run 27 has not been detail-routed.
