@@ -627,9 +627,9 @@ Figure                                    top run 22      top_route_25g   top ru
 ========================================  ==============  ==============  ===============
 West strip                                15.12 um        15.12 um        30.24 um
 Tree                                      stock           designed        designed
-Setup at placement, ideal clocks          -68.5 ps        +14.1 ps        +25.2 ps
+Setup at placement, ideal clocks          -84.3 ps        +14.1 ps        +25.2 ps
 Hold buffers after the tree               1,050           none (setup)    1,723
-Setup / hold after the tree (estimate)    -138.0 / n.a.   +5.0 / -54.8    0.0 / 0.0
+Setup / hold after the tree (estimate)    -138.0 / -137.2 +5.0 / -54.8    0.0 / 0.0
 Global route overflow                     10,755          18,803          43
   of it in the west strip                 most            9,173           22
 Setup / hold at global route              n.a.            n.a.            -101.4 / -92.7
