@@ -297,3 +297,11 @@ buffers added by the resize step       261 in 43       1,972 in 1,004  746 in 30
                                        nets            nets            nets, after
                                                                        47 tree buffers
 =====================================  ==============  ==============  ==============
+
+Run 27, with the 30 um west strip
+---------------------------------
+
+The west strip is 30.24 um wide (runs/top_route.rst, top run 27), with the rest of the flow
+as in top_place_10. Placement with ideal clocks: setup +25.2 ps, hold +3.3 ps, 39,050 cells
+of the top's own at 20.8% of the core. runs/clb_fabric_placed.png now shows this placement;
+the tx box is 28.08 by 56.16 um at (1.08, 172.26), the strip's full width.
