@@ -56,10 +56,60 @@ Configuration tool
 Two kinds of path are left untimed by sign-off, because they exist only in some
 configurations: a module output taken through its bypass, and the carry chain from one
 module to the next. A configuration that uses them must fit their delays into the cycle
-itself. The delays per hop are to be measured on the routed tile. They are not listed yet,
-because the timer still cuts the tile's configurable loops at arcs of its own choosing,
-some of them on exactly these paths, so a hop reported today could leave part of its delay
-out.
+itself. ``make loop-hops`` measures them on the routed tile with its SPEF in functional
+mode, with every breakpoint opened, and writes two tables, each naming its generator in
+its first line.
+
+A configurable path is divided at the timing breakpoints into hops. A hop runs from the
+input of one breakpoint, through its buffer and its module, to the input of the next
+breakpoint. From a bypass breakpoint it passes the module's output multiplexer, the cluster
+crossbar and the LUT, adders and register source select of the module that takes the
+output. From a carry breakpoint it passes that module's adders and ends at the carry
+breakpoint of the next slot, or passes the source select and ends at a bypass breakpoint
+of the same module. Launch is the latest arrival at a breakpoint's input from the module
+registers, counted from the mean clock arrival at the tile's registers. Capture is the time
+that a path from a breakpoint's input to any register needs before the next mean clock
+edge, with the setup uncertainty and the library setup included.
+
+A configured path from a module register through breakpoints b1 to bn into a module
+register meets setup at SS when launch(b1) + hop(b1, b2) + ... + hop(bn-1, bn) +
+capture(bn) is at most 1,176 ps. It meets hold at FF when the same sum of the FF figures
+(launch_ff, min_ff, capture_ff) is at least 0. A breakpoint is named cC sS outR (the bypass
+of output R of slot S in cluster C) or cC sS carry (the carry input of slot S). A pair that
+no route joins has no row. The carry breakpoints of slot 0 have no launch, because their
+input is ``carry_in``.
+
+==========================  ==============================================================
+Hop table column            Content
+==========================  ==============================================================
+from, to                    breakpoints where the hop starts and ends
+from_kind, to_kind          bypass or carry
+max_ss                      longest delay over every route between the two at SS, ps
+min_ff                      shortest delay over every route between the two at FF, ps
+==========================  ==============================================================
+
+==========================  ==============================================================
+Breakpoint table column     Content
+==========================  ==============================================================
+breakpoint, kind            as above
+launch_ss                   launch from any register at SS, ps
+launch_module_ss            launch from the module registers at SS, ps
+capture_ss                  capture at SS, ps
+launch_ff                   earliest launch from any register at FF, ps
+capture_ff                  hold slack of the earliest path from the breakpoint to a
+                            register at FF, counted from the mean clock arrival, ps
+==========================  ==============================================================
+
+On the routed tile of sign-off run clb_tile_6 (run loop_hops_4) the worst hops at SS are
+1,005.5 ps from bypass to bypass, 942.5 ps from bypass to carry, 317.5 ps from carry to
+bypass and 193.8 ps from carry to carry. One bypass between two module registers takes
+1,726.8 to 2,161.6 ps, so no path through a bypass fits one cycle at SS. One carry
+breakpoint takes 1,143.0 to 1,420.2 ps, so a carry chain can cross from one slot to the
+next only where that breakpoint's figures fit (3 of the 22), and no chain fits across two
+carry breakpoints. With the breakpoints opened the tile also misses setup at SS on paths
+from a module's ``bypass_enable`` register through the output bypass select (-123.4 ps,
+run loop_timing_8), which sign-off does not time, so these figures will change once those
+paths are repaired.
 
 The fabric-side stream protocol has a ready latency of 3 cycles in both directions. A
 consumer must accept every rx beat that arrives up to 3 edges after its ready register
