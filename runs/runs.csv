@@ -103,3 +103,6 @@ top_route_25,clb_fabric,91e8469~,clock tree,5.0,0,-54.8,,,,,top_place_10 through
 top_route_25g,clb_fabric,91e8469~,global route,,,,18803,,,,top_route_25 read again with the windowed abstract (DEF round trip) and global-routed with the tiles read as cells: M7 7607 M3 5410 M5 4817 M6 723; west strip 9173; M7 over the tiles 5830; strip-side tile edges 1729
 top_route_26,clb_fabric,91e8469,clock tree,5.8,0,0.5,,,,,top_place_10 through the designed trunk; balance with shared delay at branches and gate copies (1313 delay cells; every leaf within 37 ps before the aim); hold repair after setup repair with the fixed switch registers released: 2013 hold endpoints; 1927 hold buffers (894 scan hops; 557 logic; 387 rx port registers; 47 switch registers; 12 tile outputs); clock slew at most 41.8 ps at SS; 2840 clock cells 407 um2
 tile_route_7,clb_tile,6d1f73c,global route,2.9,,,0,,3885,,make tile-synth to tile-back at eight threads with the HB cells freed; test_mode buffered at placement; M6 guard tracks: placement 50% and 3454 um2; about 1625 hold buffers at an 8 ps margin (one endpoint left at -12.9 ps); global route without overflow at 56%; detailed route under way (17787 5696 4890 violations after passes 0 to 2)
+top_place_27,clb_fabric,565b82e,placement,25.2,0,3.3,,,6006.5,39050,make top-floorplan top-place (TOP_WORK=build/top27) with the 30.24 um west strip and the windowed abstract of tile_route_6: tx box 28.08 x 56.16 um at (1.08 172.26); ideal clocks
+top_route_27,clb_fabric,565b82e,global route,-101.4,-693.0,-92.7,43,,,,make top-cts top-grt on top_place_27: trunk with 228 gate copies and 1024 delay cells; 1723 hold buffers for 1794 endpoints; setup and hold met after the tree (placement parasitics); global route 43 overflow (west strip 22; M7 15 M4 9 M5 8 M6 8 M3 3); timing from global-route parasitics: tile pins 371 to 418 ps and registers 566 to 645 ps (the north node's net took 246 um of guides for 95 um)
+top_route_27r,clb_fabric,565b82e,global route,7.0,0,4.0,53,,,,top_route_27's tree global-routed again with the stage's repair on global-route parasitics (SKIP_INCREMENTAL_REPAIR=0): 206 buffers for design repair; 8 setup and 378 hold endpoints repaired; overflow 53 after the incremental routes (west strip 37)

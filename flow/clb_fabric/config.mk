@@ -95,10 +95,12 @@ export SETUP_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
-# Repair with the global routes' parasitics is left to the routed database: the incremental
-# route after it ran for more than 30 minutes on the overflow that the first pass left (top
-# run 12).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair with the global routes' parasitics runs in the global-route stage. The trunk loses
+# some of its balance on the global routes, and this repair took top run 27 from -101.4 ps
+# of setup and -92.7 ps of hold to +7.0 and +4.0 ps, with 53 overflow left against 43
+# (top_route_27r). It had been skipped since top run 12, whose incremental route ran for
+# more than 30 minutes on the overflow that the first pass left.
+export SKIP_INCREMENTAL_REPAIR = 0
 # The kit has no antenna rules and no diode cell. Antenna repair on the congested routes left
 # the design without global routes, and the parasitic estimate after it stopped (EST-0005,
 # top run 14).
