@@ -28,10 +28,13 @@ The design is **not signed off**. Both levels have been through the full flow to
   tile input (top_route_26, runs/top_clock.rst).
 - The tile's abstract leaves a window round every signal pin, and the top reads the
   abstract itself. The global router sees the tiles as plain cells only while it routes
-  (runs/top_route.rst). With both changes global route overflows by 18,803
-  (top_route_25g), half of it in the west strip's vertical layers; detailed routing starts
-  only from zero overflow (`make top-route` refuses otherwise), so the top has not been
-  routed again.
+  (runs/top_route.rst). With the designed tree, 9,173 of the 18,803 overflow left lay in
+  the west strip's vertical layers (top_route_25g), so the west strip is now 30 um wide.
+  Top run 27, from the floorplan with every change, places at +25.2 ps, and its global
+  route overflows by 43 (run 22: 10,755). With the stage's repair on the global routes'
+  parasitics, setup and hold are met at global route (+7.0 and +4.0 ps) with 53 overflow
+  left (top_route_27r). Detailed routing starts only from zero overflow (`make top-route`
+  refuses otherwise), so the top has not been routed again.
 - The tile is rebuilt with the HB delay cells freed for hold repair (about 1,625 hold
   buffers against 2,358), `test_mode` buffered at placement, and two guard tracks on each
   side of every M6 band (tile_route_7; no global-route overflow).
@@ -52,11 +55,11 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
 | Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | fab_clk registers 609 to 643 ps at SS after the tree (34 ps), tile pins within 1.7 ps of each other on their aim, clock slew at most 41.8 ps at SS; not yet routed or signed off | top_route_25, top_route_26 (runs/top_clock.rst) |
 | Fabric clock, top, after the tree | 1.176 ns, SS and FF | setup +5.8 ps, hold +0.45 ps after repair with 1,927 hold buffers for 2,013 endpoints (placement parasitics) | top_route_26 |
-| Fabric clock, top, placed | WNS no worse than -59 ps at placement | +14.1 ps with ideal clocks, a tile's routing output into a sink-switch register, with the tx output registers' enable logic beside the tx pins and the selected entry kept as its own net (earlier -84.3 ps on tx_ready, top_place_8) | top_place_10 |
+| Fabric clock, top, placed | WNS no worse than -59 ps at placement | +25.2 ps with ideal clocks, 30 um west strip (earlier +14.1 ps, top_place_10; -84.3 ps, top_place_8) | top_place_27 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup +18.5 ps and hold -259.5 ps (SS), hold -165.4 ps (FF); shift: hold -81.8 ps (SS), -62.6 ps (FF) (open) | `make flat-timing-final` (top_route_22, tile_route_6) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -314.6 ps (SS, 406 endpoints, tile 6's routing outputs, its clock pin 250 ps late), hold -134.6 ps (FF, 1,106 endpoints, tx entries into tx_data), after 1,050 hold buffers (open) | signoff clb_fabric_2 |
-| Top routing | no overflow, then GDS | global route 18,803 overflow (west strip 9,173, M7 over the tiles 5,830) on the designed tree with the windowed abstract; not detail-routed since (open); run 22: 10,755 overflow, 2,016 violations after six passes | top_route_25g, top_route_22g, top_route_22d |
+| Top routing | no overflow, then GDS | global route 53 overflow (37 in the west strip) after repair with setup +7.0 ps and hold +4.0 ps, on the designed tree with the 30 um west strip; not detail-routed since (open); run 22: 10,755 overflow, 2,016 violations after six passes | top_route_27r, top_route_22g, top_route_22d |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
