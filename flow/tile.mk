@@ -123,6 +123,7 @@ tile-eco:
 	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/6_1_fill.odb
 	cp $(TILE_RESULTS)/5_4_eco.sdc $(TILE_RESULTS)/6_1_fill.sdc
 	$(TILE_MAKE) do-6_final.sdc do-6_report
+	rm -f $(TILE_RESULTS)/6_1_merged.gds $(TILE_RESULTS)/6_final.gds
 
 # The same stage with threshold-voltage swaps alone for setup: no cell moves and no wire is
 # touched, so routing is skipped. The slew and hold repairs need the full stage.
@@ -141,7 +142,10 @@ tile-eco-swap:
 	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/6_1_fill.odb
 	cp $(TILE_RESULTS)/5_4_eco.sdc $(TILE_RESULTS)/6_1_fill.sdc
 	$(TILE_MAKE) do-6_final.sdc do-6_report
+	rm -f $(TILE_RESULTS)/6_1_merged.gds $(TILE_RESULTS)/6_final.gds
 
+# The GDS is written again after an ECO: the flow judged the earlier one up to date, and
+# sign-off found 38 swapped cells missing from it (run clb_tile_7).
 tile-gds:
 	test -f $(TILE_RESULTS)/6_final.odb
 	$(TILE_MAKE) do-gds
