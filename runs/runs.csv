@@ -106,3 +106,7 @@ tile_route_7,clb_tile,6d1f73c,global route,2.9,,,0,,3885,,make tile-synth to til
 top_place_27,clb_fabric,565b82e,placement,25.2,0,3.3,,,6006.5,39050,make top-floorplan top-place (TOP_WORK=build/top27) with the 30.24 um west strip and the windowed abstract of tile_route_6: tx box 28.08 x 56.16 um at (1.08 172.26); ideal clocks
 top_route_27,clb_fabric,565b82e,global route,-101.4,-693.0,-92.7,43,,,,make top-cts top-grt on top_place_27: trunk with 228 gate copies and 1024 delay cells; 1723 hold buffers for 1794 endpoints; setup and hold met after the tree (placement parasitics); global route 43 overflow (west strip 22; M7 15 M4 9 M5 8 M6 8 M3 3); timing from global-route parasitics: tile pins 371 to 418 ps and registers 566 to 645 ps (the north node's net took 246 um of guides for 95 um)
 top_route_27r,clb_fabric,565b82e,global route,7.0,0,4.0,53,,,,top_route_27's tree global-routed again with the stage's repair on global-route parasitics (SKIP_INCREMENTAL_REPAIR=0): 206 buffers for design repair; 8 setup and 378 hold endpoints repaired; overflow 53 after the incremental routes (west strip 37)
+tile_route_7,clb_tile,6d1f73c,detailed route,,,,0,0,3853.8,,13 detailed route passes at eight threads (17787 5696 4890 ... 16 9 3 0 violations); fill and final report
+tile_eco_5,clb_tile,6d1f73c,ECO,5.5,0,3.3,,,,,make tile-eco-swap on tile_route_7: 19 cells LVT to SLVT (seven output port buffers that design repair had made HB1xp67, NOR2 gates of the output bypass and one bypass-enable register); no slew or capacitance violator left (test_mode buffered at placement)
+clb_tile_7,clb_tile,6d1f73c,sign-off,4.6,,3.6,,,3853.8,,signoff run in full on tile_eco_5: SIGNOFF FAIL; the GDS had not been written again after the swaps (38 cells not at their place; lvs and drc), electrical failed only on its pending row (nothing fails), record on the figures of clb_tile_6; 22 checks pass
+clb_tile_8,clb_tile,799b56b,sign-off,4.6,,3.6,,,3853.8,,signoff run --record in full on tile_eco_5 with the GDS written again: SIGNOFF OPEN; 25 checks pass (lvs drc electrical slack clocks ir gatesim mutants routing among them); open equiv and constrained on their tool rows; setup +4.6 ps (SS) hold +3.6 ps (FF); utilisation 56.2%; IR 0.244%; power 6.97 mW; clock skew 26.3 ps; latency 215 ps

@@ -211,6 +211,10 @@ area added by hold repair              not recorded           4.5%
 utilisation placed / global route      50.3% / 58.2%          50% / 56.2%
 global route overflow                  0                      0
 detailed route, first three passes     16,494 4,937 4,601     17,787 5,696 4,890
+detailed route passes to 0 violations  21 / 28                13
+slew misses after routing              25 (test_mode)         0
+setup / hold at sign-off               +8.4 / +0.8 ps         +4.6 / +3.6 ps
+sign-off                               clb_tile_6: FAIL       clb_tile_8: OPEN
 =====================================  =====================  =====================
 
 Of the 1,628 hold buffers in the tile after its tree, 1,551 (95%) are on scan hops, 75 on
@@ -220,3 +224,15 @@ of one region, and its only delay is the flop's own clock-to-Q. The hold margin 
 comes on top of the skew between the two leaves. No run at another margin or chain order
 has been made, so their separate shares are not measured. One endpoint (a frame register's
 scan input in slot 10 of cluster 1) was left at -12.9 ps by the repair.
+
+The routed tile needed the swap-only ECO for setup (tile_eco_5, 19 cells LVT to SLVT). Seven
+of the swapped cells are output port buffers that design repair had made HB1xp67: with the
+HB cells free, the resizer also takes them as plain buffers. Keeping them to hold repair
+alone is left for the next rebuild.
+
+Sign-off of the swapped tile first failed lvs and drc on a stale GDS (run clb_tile_7): the
+flow had judged the GDS of the routed tile up to date after the swaps, so 38 swapped cells
+were not in it. The ECO stages now delete the GDS so that it is written again. With the GDS
+written again, sign-off run clb_tile_8 (``--record``) ends SIGNOFF OPEN: 25 checks pass,
+among them lvs, drc, electrical, slack, clocks, ir, gatesim and mutants, and only equiv and
+constrained stay open, on their 'tool:' rows.
