@@ -13,9 +13,8 @@ two full adders on a carry chain, four registers) behind one-hot crossbars, conf
 The routed top with its eight tiles (run 22, M7 in pink over the tiles, M6 in the bands and
 channels) is in runs/clb_fabric_routed.png.
 
-The design is **not signed off**. Both levels have been through the full flow to GDS and
-`signoff run` in full before (tile: clb_tile_6 on tile_route_6; top: clb_fabric_2 on top run
-22). Since then:
+The design is **not signed off**. The top's last full route and sign-off is run 22 (clb_fabric_2,
+SIGNOFF FAIL). Since then:
 
 - The top's fab_clk distribution is built by the flow from the floorplan
   (`clock_trunk.tcl`, `clock_balance.tcl`; the specification's clocking section): an H-tree
@@ -37,7 +36,10 @@ The design is **not signed off**. Both levels have been through the full flow to
   refuses otherwise), so the top has not been routed again.
 - The tile is rebuilt with the HB delay cells freed for hold repair (about 1,625 hold
   buffers against 2,358), `test_mode` buffered at placement, and two guard tracks on each
-  side of every M6 band (tile_route_7; no global-route overflow).
+  side of every M6 band (tile_route_7, picture above). After 19 threshold-voltage swaps its
+  sign-off (run clb_tile_8, recorded) is SIGNOFF OPEN: 25 checks pass, among them lvs,
+  drc, electrical, slack (setup +4.6 ps, hold +3.6 ps), clocks, IR and gate-level
+  simulation, and only equiv and constrained stay open on their 'tool:' rows.
 - The timer's loop cuts are shown to be a fault of the timer on a twelve-cell ring
   (tests/cases/timer_loop_ring), and `make check-loops` stands in for the constrained
   check. It fails today: with every breakpoint opened, 57 of the arcs that the timer cut
@@ -51,8 +53,8 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +8.4 ps (SS), hold +0.8 ps (FF), both modes, after 17 threshold-voltage swaps on the routed tile (earlier build: +11.2 ps and +4.9 ps) | signoff clb_tile_6, clb_tile_6_slack (clb_tile_2) |
-| Tile clock tree | skew and latency reported | skew 17.6 ps, mean latency 216 ps (SS), 131 ps (FF) | signoff clb_tile_2, `make check-clocks` |
+| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +4.6 ps (SS), hold +3.6 ps (FF), both modes, after 19 threshold-voltage swaps on the routed tile | signoff clb_tile_8 |
+| Tile clock tree | skew and latency reported | skew 26.3 ps, latency 215 ps (SS), port skew 16.9 ps | signoff clb_tile_8 |
 | Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | fab_clk registers 609 to 643 ps at SS after the tree (34 ps), tile pins within 1.7 ps of each other on their aim, clock slew at most 41.8 ps at SS; not yet routed or signed off | top_route_25, top_route_26 (runs/top_clock.rst) |
 | Fabric clock, top, after the tree | 1.176 ns, SS and FF | setup +5.8 ps, hold +0.45 ps after repair with 1,927 hold buffers for 2,013 endpoints (placement parasitics) | top_route_26 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +25.2 ps with ideal clocks, 30 um west strip (earlier +14.1 ps, top_place_10; -84.3 ps, top_place_8) | top_place_27 |
@@ -64,15 +66,15 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
 | Top size | the trial synthesis figure in the specification (Size) | 35,879 synthesised; size check passes at 33,248 without buffers and ties (at most 42,000) | `make top-synth` (top_place_10), size_top |
-| Tile utilisation | 52% at placement | 50.3% placed, 56% at global route with the HB hold cells (tile_route_7), 58.2% routed before them, 85.32 um square | tile_place_6, tile_route_7, signoff clb_tile_2 |
+| Tile utilisation | 52% at placement | 50% placed, 56.2% routed with the HB hold cells (58.2% before them), 85.32 um square | tile_route_7, signoff clb_tile_8 |
 | SLVT share | at most 32% of cells | tile 19.7%, top 3.7%, fabric 17.0% of 288,828 cells | `make check-vt` (tile_route_6, top_route_22) |
-| Static IR drop, tile | 0.5% of the 3% budget | 0.254% (1.78 mV) at the workload's power, 7.41 mW | signoff clb_tile_2 |
+| Static IR drop, tile | 0.5% of the 3% budget | 0.244% (1.71 mV) at the workload's power, 6.97 mW | signoff clb_tile_8 |
 | Static IR drop, fabric | 3% at 1.25 times peak in every instance | routed top of run 22: top grid 0.786% at peak, worst u_tile_4 1.040% at peak and 1.300% at 1.25 times peak with its own drop (default activity); sign-off's ir check passes | `make top-ir` (top_route_22), signoff clb_fabric_2 |
 | Frame read latency | at most 5 cycles | 4 cycles on every read of all 11 runs (monitor in the probe build only) | `make bench-top-probe` (tb_latency_probe) |
 | Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup -123.4 ps at SS in func on 57 cut arcs (bypass_enable to carry_out), fixed path -25.8 ps at carry_out; hold met (open) | `make check-loops` (loop_timing_8) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile FAIL: slack failed only on a stale pending row (slack alone passes), open equiv (tool), electrical (test_mode slew), constrained (loop cuts); top FAIL | signoff clb_tile_6, clb_tile_6_slack, clb_fabric_2 |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in (the latter fails); top FAIL (run 22) | signoff clb_tile_8, clb_fabric_2 |
 
 ## Layout of the repository
 
