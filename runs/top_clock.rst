@@ -93,7 +93,13 @@ Open
 
 * The distribution has been judged after the tree and at global route only. No detailed
   route, extraction or sign-off run has read it yet.
-* The tree was built on top_place_10's placement with the tile views of tile_route_6.
+* On the global routes of top run 27 (30 um west strip, runs/top_route.rst) the trunk lost
+  part of its balance: the north node's net took 246 um of guides for a 95 um run, the
+  tile pins spread from 371 to 418 ps and the registers from 566 to 645 ps (5th to 95th
+  percentile). The global-route stage's repair then met setup and hold (+7.0 and +4.0 ps,
+  top_route_27r), but the trunk should be routed as drawn, pre-routed on the upper layers
+  or balanced again on the global routes.
+* The trees were built with the tile views of tile_route_6.
 * The aim is set by the latest leaf. Leaves far from their end node, behind two or three
   repeaters, are the latest, and every other group waits for them, so insertion is about
   640 ps at SS against about 350 ps for the stock tree's tile pins.
