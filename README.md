@@ -42,9 +42,9 @@ SIGNOFF FAIL). Since then:
   simulation, and only equiv and constrained stay open on their 'tool:' rows.
 - The timer's loop cuts are shown to be a fault of the timer on a twelve-cell ring
   (tests/cases/timer_loop_ring), and `make check-loops` stands in for the constrained
-  check. It fails today: with every breakpoint opened, 57 of the arcs that the timer cut
-  miss setup at SS, worst -123.4 ps from a module's `bypass_enable` to `carry_out`
-  (loop_timing_8, runs/tile_breakpoints.rst).
+  check. It fails today: with every breakpoint opened, 43 endpoints miss setup at SS in
+  func through arcs that the timer cut, worst -152.0 ps into `carry_out` on the rebuilt
+  tile (loop_timing_11; -123.4 ps on tile_route_6, runs/tile_breakpoints.rst).
 
 RTL freeze is declared in runs/rtl_freeze.rst at commit f7f5c88, with one later change
 listed there. Every open item is listed in `signoff/pending` with its figure.
@@ -71,7 +71,7 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Static IR drop, tile | 0.5% of the 3% budget | 0.244% (1.71 mV) at the workload's power, 6.97 mW | signoff clb_tile_8 |
 | Static IR drop, fabric | 3% at 1.25 times peak in every instance | routed top of run 22: top grid 0.786% at peak, worst u_tile_4 1.040% at peak and 1.300% at 1.25 times peak with its own drop (default activity); sign-off's ir check passes | `make top-ir` (top_route_22), signoff clb_fabric_2 |
 | Frame read latency | at most 5 cycles | 4 cycles on every read of all 11 runs (monitor in the probe build only) | `make bench-top-probe` (tb_latency_probe) |
-| Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup -123.4 ps at SS in func on 57 cut arcs (bypass_enable to carry_out), fixed path -25.8 ps at carry_out; hold met (open) | `make check-loops` (loop_timing_8) |
+| Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup -152.0 ps at SS in func, 43 endpoints through 102 cut arcs (frame and bypass-enable registers to carry_out); FF, shift and hold met (open) | `make check-loops` (loop_timing_11 on tile_route_7; loop_timing_8: -123.4 ps) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
 | Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in (the latter fails); top FAIL (run 22) | signoff clb_tile_8, clb_fabric_2 |
