@@ -227,8 +227,11 @@ scan input in slot 10 of cluster 1) was left at -12.9 ps by the repair.
 
 The routed tile needed the swap-only ECO for setup (tile_eco_5, 19 cells LVT to SLVT). Seven
 of the swapped cells are output port buffers that design repair had made HB1xp67: with the
-HB cells free, the resizer also takes them as plain buffers. Keeping them to hold repair
-alone is left for the next rebuild.
+HB cells free, the resizer also takes them as plain buffers. 135 of the 170 output port
+buffers of tile_route_7 are HB1xp67 (all BUFx2 in tile_route_6), and the tile's routing
+outputs leave later: the top placed with this tile's views reads -71.3 ps on
+u_tile_3/rt_w_out[40] (top_place_28) against +25.2 ps with tile_route_6's (top_place_27).
+The HB cells must be kept to hold repair alone, and the tile built again.
 
 Sign-off of the swapped tile first failed lvs and drc on a stale GDS (run clb_tile_7): the
 flow had judged the GDS of the routed tile up to date after the swaps, so 38 swapped cells

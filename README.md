@@ -39,7 +39,11 @@ SIGNOFF FAIL). Since then:
   side of every M6 band (tile_route_7, picture above). After 19 threshold-voltage swaps its
   sign-off (run clb_tile_8, recorded) is SIGNOFF OPEN: 25 checks pass, among them lvs,
   drc, electrical, slack (setup +4.6 ps, hold +3.6 ps), clocks, IR and gate-level
-  simulation, and only equiv and constrained stay open on their 'tool:' rows.
+  simulation, and only equiv and constrained stay open on their 'tool:' rows. Its design
+  repair also took HB1xp67 delay cells as output port buffers (135 of 170), so its routing
+  outputs leave later, and the top placed with its views misses the placement bound
+  (-71.3 ps, top_place_28, against +25.2 ps with tile_route_6's views): the HB cells must be
+  kept to hold repair alone.
 - The timer's loop cuts are shown to be a fault of the timer on a twelve-cell ring
   (tests/cases/timer_loop_ring), and `make check-loops` stands in for the constrained
   check. It fails today: with every breakpoint opened, 43 endpoints miss setup at SS in
