@@ -113,3 +113,4 @@ clb_tile_8,clb_tile,799b56b,sign-off,4.6,,3.6,,,3853.8,,signoff run --record in 
 equiv_tile_7,clb_tile,3dfaead,check (equiv),,,,,,,,make check-equiv-tile on tile_route_7's synthesised and final netlists: EQUIV PASS with 4091 of 4091 compare points proved equal
 loop_timing_11,clb_tile,3dfaead,check (loops),-152.0,,3.6,,,,,make check-loops on tile_route_7 with the swap ECO (clb_tile_8): LOOPS FAIL; 1049 arcs cut by sta; func SS: 102 cut arcs carry setup misses and 43 endpoints miss in the opened tile (worst -152.0 ps from a frame register of slot 1 to carry_out[1]; 9 from module registers, worst -65.4 ps); FF and shift met; hold met
 top_place_28,clb_fabric,dc32252,placement,-71.3,,2.9,,,,,make top-floorplan top-place (TOP_WORK=build/top28) with tile_route_7's views: worst u_tile_3/rt_w_out[40] (364.7 ps out of the view) into u_sinks.switched[232]; 135 of the tile's 170 output port buffers are HB1xp67 delay cells, which design repair took as plain buffers once the HB cells were freed for hold repair (BUFx2 in tile_route_6, where the same placement read +25.2 ps, top_place_27)
+top_route_28,clb_fabric,dc32252,global route,-14.1,-14.1,5.0,333,,,,make top-cts top-grt on top_place_28 (tile_route_7's views): 253 gate copies and 1232 delay cells; 1981 hold buffers for 2315 endpoints; first global route 232 overflow; after the stage's repair on global-route parasitics setup -14.1 ps (one endpoint) and hold +5.0 ps with 333 overflow (284 in the west strip); the placement behind it misses its bound (top_place_28)
