@@ -69,6 +69,9 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/tile_bands.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_top.tcl
+# Port buffers are named, since the smallest buffer that the libraries offer is the HB delay
+# cell freed for hold repair: top run 27 buffered 472 of its 526 ports with HB1xp67 and HB3xp67.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 # test_mode's case analysis lifted for the placement's design repair (resize.tcl)
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/resize.tcl
 # repair buffers that land in the tx region join its group (adopt.tcl, tx_region.tcl)

@@ -22,6 +22,7 @@ detailed_placement
 # leaves and tile clock pins at one arrival
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
+::clock_balance::run placement
 
 # The switch registers stand where switches.tcl put them (FIRM), beside the tiles' edges.
 # Timing repair gave one of them a larger size that overlapped a tap cell, which the

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] grt_balance.tcl]
 
 # clock nets at the default rule
 # With the tree's wide-spaced rule on its upper nets, the router kept relaxing that rule one

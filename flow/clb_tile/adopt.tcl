@@ -9,3 +9,6 @@ if {[info commands ::tile_detailed_placement] eq ""} {
     uplevel 1 [list ::tile_detailed_placement {*}$args]
   }
 }
+
+# setup repair after the tree sees the configurable loops opened at their breakpoints
+source [file join [file dirname [info script]] open_loops.tcl]

@@ -63,6 +63,10 @@ export GPL_TIMING_DRIVEN = 0
 # alone let it reach 320 ps, three times the plan's stage, so repair works to 60% of the limit.
 export SLEW_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/stitch.tcl
+# Port buffers are named, since the smallest buffer that the libraries offer is the HB1xp67
+# delay cell, freed for hold repair: it buffered 135 of the 170 outputs of tile_route_7, and the
+# top placed with that tile's views read -71.3 ps on a tile output (top_place_28).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 # test_mode, held by case analysis, is buffered by the resize step's design repair
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/uncase_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/regions.tcl
