@@ -113,26 +113,39 @@ flat-timing-final:
 	done
 
 # hand-off views of both levels, from the final databases
+# Each file is listed with its source and the run that made it (TILE_RUN and TOP_RUN name the
+# runs as runs/runs.csv does), and scripts/views_manifest.py writes MANIFEST.txt from the list.
 HANDOFF := build/handoff
+HANDOFF_SOURCES := build/handoff.sources
 TILE_FINAL := build/tile/results/asap7/clb_tile/base
 TOP_FINAL := build/top/results/asap7/clb_fabric/base
+TILE_RUN ?= unrecorded tile build
+TOP_RUN ?= unrecorded top build
+CHECKOUT_RUN = constraints of the checkout
+# $(call handoff,source,file in the hand-off,run)
+handoff = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\t%s\n' '$(2)' '$(1)' '$(3)' >> $(HANDOFF_SOURCES)
 
 .PHONY: views
 views:
+	rm -rf $(HANDOFF) $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF)/clb_tile $(HANDOFF)/clb_fabric
-	cp $(TILE_FINAL)/6_final.gds $(HANDOFF)/clb_tile/clb_tile.gds
-	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/clb_tile/clb_tile.v
-	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/clb_tile/clb_tile.spef
-	cp build/views/clb_tile.lef build/views/clb_tile_slow.lib build/views/clb_tile_typical.lib \
-	  build/views/clb_tile_fast.lib $(HANDOFF)/clb_tile/
-	cp constraints/clb_tile_func.sdc constraints/clb_tile_shift.sdc $(HANDOFF)/clb_tile/
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/clb_fabric/clb_fabric.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/clb_fabric/clb_fabric.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/clb_fabric/clb_fabric.spef
-	cp constraints/clb_fabric_func.sdc constraints/clb_fabric_shift.sdc $(HANDOFF)/clb_fabric/
-	cp signoff/clb_fabric_sources.toml $(HANDOFF)/clb_fabric/
+	$(call handoff,$(TILE_FINAL)/6_final.gds,clb_tile/clb_tile.gds,$(TILE_RUN))
+	$(call handoff,$(TILE_FINAL)/6_final.v,clb_tile/clb_tile.v,$(TILE_RUN))
+	$(call handoff,$(TILE_FINAL)/6_final.spef,clb_tile/clb_tile.spef,$(TILE_RUN))
+	$(foreach view,clb_tile.lef clb_tile_slow.lib clb_tile_typical.lib clb_tile_fast.lib,\
+	  $(call handoff,build/views/$(view),clb_tile/$(view),$(TILE_RUN) (make tile-views)) &&) true
+	$(foreach mode,func shift,$(call handoff,constraints/clb_tile_$(mode).sdc,clb_tile/clb_tile_$(mode).sdc,$(CHECKOUT_RUN)) &&) true
+	$(MAKE) --no-print-directory loop-hops HOPS_WORK=$(CURDIR)/build/handoff_hops LOOPS_RESULTS=$(CURDIR)/$(TILE_FINAL)
+	$(call handoff,build/handoff_hops/hops.csv,clb_tile/clb_tile_hops.csv,$(TILE_RUN) (make loop-hops))
+	$(call handoff,$(TOP_FINAL)/6_final.gds,clb_fabric/clb_fabric.gds,$(TOP_RUN))
+	$(call handoff,$(TOP_FINAL)/6_final.v,clb_fabric/clb_fabric.v,$(TOP_RUN))
+	$(call handoff,$(TOP_FINAL)/6_final.spef,clb_fabric/clb_fabric.spef,$(TOP_RUN))
+	$(foreach mode,func shift,$(call handoff,constraints/clb_fabric_$(mode).sdc,clb_fabric/clb_fabric_$(mode).sdc,$(CHECKOUT_RUN)) &&) true
+	$(call handoff,signoff/clb_fabric_sources.toml,clb_fabric/clb_fabric_sources.toml,$(CHECKOUT_RUN))
 	GRID_DB=$(TOP_FINAL)/6_final.odb openroad -no_splash -exit scripts/grid_report.tcl \
 	  > $(HANDOFF)/clb_fabric/grid.txt
+	printf '%s\t%s\t%s\n' clb_fabric/grid.txt '$(TOP_FINAL)/6_final.odb (scripts/grid_report.tcl)' '$(TOP_RUN)' >> $(HANDOFF_SOURCES)
 	GRID_DB=$(TILE_FINAL)/6_final.odb openroad -no_splash -exit scripts/grid_report.tcl \
 	  > $(HANDOFF)/clb_tile/grid.txt
-	ls -l $(HANDOFF)/clb_tile $(HANDOFF)/clb_fabric
+	printf '%s\t%s\t%s\n' clb_tile/grid.txt '$(TILE_FINAL)/6_final.odb (scripts/grid_report.tcl)' '$(TILE_RUN)' >> $(HANDOFF_SOURCES)
+	python3 scripts/views_manifest.py $(HANDOFF) $(HANDOFF_SOURCES)

@@ -243,6 +243,15 @@ BUFx2) in front of its driver, first at the branches, by the smallest need of th
 then at the leaves and tile drivers. The scan chains walk the leaves by place, so no
 scan hop crosses the die. runs/top_clock.rst keeps the trials and figures.
 
+The global router does not lay every trunk net as drawn: in top run 27 the north node's
+net left the middle channel, whose M7 tracks the supply straps hold, and went round over
+the tiles, so the two northern levels arrived about 35 ps after the southern ones. The
+global route stage therefore balances again on its own parasitics before its repair: first
+the four levels, then the eight end nodes, each by the mean arrival of the groups below it,
+then the groups themselves, to the 95th percentile of their arrivals rather than the
+latest, since the latest were a few gated leaves far after the rest. Each round's delay
+cells are routed before the next round measures.
+
 Size
 ----
 

@@ -114,3 +114,7 @@ equiv_tile_7,clb_tile,3dfaead,check (equiv),,,,,,,,make check-equiv-tile on tile
 loop_timing_11,clb_tile,3dfaead,check (loops),-152.0,,3.6,,,,,make check-loops on tile_route_7 with the swap ECO (clb_tile_8): LOOPS FAIL; 1049 arcs cut by sta; func SS: 102 cut arcs carry setup misses and 43 endpoints miss in the opened tile (worst -152.0 ps from a frame register of slot 1 to carry_out[1]; 9 from module registers, worst -65.4 ps); FF and shift met; hold met
 top_place_28,clb_fabric,dc32252,placement,-71.3,,2.9,,,,,make top-floorplan top-place (TOP_WORK=build/top28) with tile_route_7's views: worst u_tile_3/rt_w_out[40] (364.7 ps out of the view) into u_sinks.switched[232]; 135 of the tile's 170 output port buffers are HB1xp67 delay cells, which design repair took as plain buffers once the HB cells were freed for hold repair (BUFx2 in tile_route_6, where the same placement read +25.2 ps, top_place_27)
 top_route_28,clb_fabric,dc32252,global route,-14.1,-14.1,5.0,333,,,,make top-cts top-grt on top_place_28 (tile_route_7's views): 253 gate copies and 1232 delay cells; 1981 hold buffers for 2315 endpoints; first global route 232 overflow; after the stage's repair on global-route parasitics setup -14.1 ps (one endpoint) and hold +5.0 ps with 333 overflow (284 in the west strip); the placement behind it misses its bound (top_place_28)
+tile_place_8,clb_tile,4dbb504,placement,-73.6,,-0.4,,,,27405,make tile-place TILE_PLACE_FROM=3_3_place_gp with BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L: port buffers BUFx2 in place of the HB1xp67/HB3xp67 delay cells; 26180 cells in the placement report; utilisation 49.2%; SLVT 20.9%; placement timing from the flow's metrics
+loopflow_1,clb_tile,4dbb504,probe (loops),5.7,,,,,,,tile_route_7's tree with placement parasitics at SS in one openroad session: setup -15.9 ps with the timer's 3524 loop cuts and -133.0 ps (carry_out[1]) with the 120 breakpoints opened by flow/clb_tile/open_loops.tcl; after repair_timing through the wrapper (setup with the loops opened; 118 s; 52 cells resized; then hold with the loops closed) +5.7 ps opened and closed; a first version with ports in place of stand-in registers stopped at the next estimate (ORD-2008)
+top_route_27t,clb_fabric,4dbb504,global route (probe),-96.9,,-29.5,,,,,flow/clb_fabric/grt_balance.tcl on top run 27's global route (r6 views) in a session of its own: trunk levels 584.3 to 633.3 ps brought together with 7 cells and end nodes with 3; the groups to the latest (738.4 ps) with 663 cells; leaves then 707.7 to 751.4 ps and tile pins with their view 718.9 to 740.1 ps; timing before repair setup -101.4 -> -96.9 ps and hold -92.7 -> -29.5 ps; led to the 95th-percentile aim
+top_place_29,clb_fabric,4dbb504,placement,50.6,,-0.3,,,,48387,top run 27's floorplan (30 um west strip) and tile_route_6's views and windowed abstract; placement from 3_3 with BUFx2 port buffers (top run 27: 25.2 ps with HB port buffers); ORFS metrics with ideal clocks

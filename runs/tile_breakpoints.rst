@@ -199,3 +199,33 @@ carry setup misses, worst -123.4 ps from a ``bypass_enable`` register, and the f
 misses at ``carry_out`` by up to -25.8 ps. These paths need repair in the flow with the
 loops opened, or for ``bypass_enable`` a proven exception. The check times only the flow's
 SPEF at SS and FF, not the sign-off command's own extraction or TT.
+
+Loops opened in the flow
+------------------------
+
+The flow's setup repair after the tree now sees the loops opened
+(``flow/clb_tile/open_loops.tcl``, sourced by the tile's hooks). For the repair, each of
+the 120 breakpoint buffers is taken off its output net, and two stand-in registers
+(DFFHQNx1, clocked from the clock net of a register of the same module) launch the net
+that the breakpoint drove and capture the net that feeds it. The timer then finds no loop
+to cut, and every path, the fixed path to ``carry_out`` included, is repaired. The
+breakpoints are put back and the stand-ins removed before anything else reads the
+database; hold repair follows with the loops closed, since a stand-in's hold check is not
+the hop's. Once global routes exist the flow repairs as before, because the stand-ins'
+nets would have no routes to estimate.
+
+A first version put ports in place of the stand-ins, as ``make check-loops`` does. The
+timer's network kept the removed ports, and the next estimate stopped with ORD-2008.
+
+Probe ``loopflow_1`` on tile_route_7's tree (placement parasitics, SS, one session):
+
+=====================================================  ==========  ===========
+Figure                                                 Before       After repair
+=====================================================  ==========  ===========
+setup, loops cut by the timer (3,524 cut arcs)         -15.9 ps    +5.7 ps
+setup, loops opened (no cut left)                      -133.0 ps   +5.7 ps
+worst opened endpoint                                  carry_out[1]
+setup repair with the loops opened                                 118 s, 52 cells resized
+=====================================================  ==========  ===========
+
+The figures of the rebuilt tile follow in runs/tile_route.rst.

@@ -125,9 +125,15 @@ proc ::clock_balance::refresh {source} {
   sta::worst_slack_cmd max
 }
 
-# opens an edit: the global router follows the netlist from here to the refresh
+# opens an edit: the global router follows the netlist from here to the refresh. Inside the
+# edit the parasitics are placement estimates: with global-route parasitics, every inserted
+# cell made the router route its nets again at once, and on a global route with 167
+# overflow one insertion had not returned after 12 minutes (top run 29).
 proc ::clock_balance::open_edit {source} {
-  if {$source eq "global_route"} { global_route -start_incremental }
+  if {$source eq "global_route"} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+  }
 }
 
 # the groups below a trunk node: a group belongs to the first node of the pattern that its

@@ -162,6 +162,21 @@ proc tx_loads_ok {inst members depth} {
   }
   return $any
 }
+# The tx output ports' buffers join the members. Left out, they were pressed out of the box
+# with the rest of the strip, most of them below it, and their nets ran back up to the pins:
+# 139 of the 1,316 nets that crossed the strip vertically at the box's lower edge, where the
+# global route of top run 29 overflowed (127 of its 144 strip overflow at y = 160 to 180 um).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^tx_(data\[[0-9]+\]|valid)$} [$bterm getName]]} continue
+  set driver [tx_driver [$bterm getNet]]
+  if {$driver eq "" || [dict exists $members [$driver getName]]} continue
+  if {![tx_is_buffer $driver]} continue
+  dict set members [$driver getName] $driver
+  incr port_buffers
+}
+utl::info FLW 933 "tx region: $port_buffers output port buffers join the members."
+
 set stale {}
 foreach inst [$block getInsts] {
   if {[dict exists $members [$inst getName]] || ![tx_is_buffer $inst] || [$inst isFixed]} continue
@@ -176,8 +191,11 @@ foreach name $stale {
 }
 utl::info FLW 929 "tx region: [llength $stale] buffers between members or from tx_ready to them, [expr {[llength $stale] - $kept}] removed, $kept kept by the resizer."
 
-# the box: the west strip between the core's edge and the tiles' halo, centred on the tx pins,
-# as tall as the members need at the given density, and never shorter than the pins' span
+# the box: against the core's west edge, centred on the tx pins, never shorter than the pins'
+# span, and as wide as the members need at the given density. A box across the whole strip
+# (top runs 27 to 29) held its members at 11% over 56 um of the strip's height and pressed the
+# strip's other 16,968 cells above and below it, and the vertical layers overflowed at its
+# edges (top run 29: 228 of 290 global-route overflow in the west strip).
 set area 0
 dict for {name inst} $members {
   set master [$inst getMaster]
@@ -200,24 +218,20 @@ foreach blockage [$block getBlockages] {
   set strip_east [expr {min($strip_east, [[$blockage getBBox] xMin])}]
 }
 if {$strip_east == 1e12} { error "tx region: no placement blockages round the tiles" }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row [lindex [$block getRows] 0]
+set row_height [[$row getSite] getHeight]
+set site_width [[$row getSite] getWidth]
 set x0 [$core xMin]
-set x1 $strip_east
-set height [expr {max($pin_high - $pin_low, $area / ($x1 - $x0) / $tx_density)}]
+set height [expr {max($pin_high - $pin_low, $area / ($strip_east - $x0) / $tx_density)}]
 set centre [expr {($pin_low + $pin_high) / 2}]
 set y0 [expr {int(($centre - $height / 2) / $row_height) * $row_height}]
 set y1 [expr {int(ceil(($centre + $height / 2) / double($row_height))) * $row_height}]
+set width [expr {max(4000.0, $area / double($y1 - $y0) / $tx_density)}]
+set x1 [expr {min($strip_east, $x0 + int(ceil($width / $site_width)) * $site_width)}]
 
 # Members come into the box in their placed order. The other cells of the strip beside the
-# tiles make room: those below the box's centre are pressed into the part of the strip below
-# it and those above into the part above, in their order, so that the strip grows denser by
-# the box's share rather than at the box's ends.
-set tile_low 1e12
-set tile_high -1e12
-foreach blockage [$block getBlockages] {
-  set tile_low [expr {min($tile_low, [[$blockage getBBox] yMin])}]
-  set tile_high [expr {max($tile_high, [[$blockage getBBox] yMax])}]
-}
+# box's rows make room: they are pressed east, into the strip between the box and the tiles,
+# in their order. The rest of the strip stays as placed.
 set moved_out 0
 set moved_in 0
 set member_low 1e12
@@ -228,24 +242,20 @@ dict for {name inst} $members {
   set member_high [expr {max($member_high, $y)}]
 }
 set span [expr {max(1, $member_high - $member_low)}]
-set box_centre [expr {($y0 + $y1) / 2}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
   set master [$inst getMaster]
   lassign [$inst getLocation] x y
+  set x_scale [expr {double($x - $x0) / ($strip_east - $x0)}]
   if {[dict exists $members [$inst getName]]} {
     set y [expr {$y0 + round(double($y - $member_low) / $span * ($y1 - $y0 - $row_height))}]
-    set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+    set x [expr {$x0 + round(min(max($x_scale, 0.0), 1.0) * ($x1 - $x0 - [$master getWidth]))}]
     $inst setLocation $x $y
     incr moved_in
     continue
   }
-  if {$x + [$master getWidth] / 2 >= $x1 || $y < $tile_low || $y >= $tile_high} continue
-  if {$y < $box_centre} {
-    set y [expr {$tile_low + round(double($y - $tile_low) * ($y0 - $row_height - $tile_low) / ($box_centre - $tile_low))}]
-  } else {
-    set y [expr {$y1 + round(double($y - $box_centre) * ($tile_high - $row_height - $y1) / ($tile_high - $box_centre))}]
-  }
+  if {$x + [$master getWidth] / 2 >= $strip_east || $y + $row_height <= $y0 || $y >= $y1} continue
+  set x [expr {$x1 + round(min(max($x_scale, 0.0), 1.0) * ($strip_east - $x1 - [$master getWidth]))}]
   $inst setLocation $x $y
   incr moved_out
 }
@@ -255,7 +265,7 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region tx_output]
 dict for {name inst} $members { $group addInst $inst }
-utl::info FLW 931 [format "tx region: %d registers and %d cells in front of them (%.1f um2) moved into %.2f x %.2f um at (%.2f, %.2f); %d other cells of the strip pressed above and below it." \
+utl::info FLW 931 [format "tx region: %d registers and %d cells in front of them (%.1f um2) moved into %.2f x %.2f um at (%.2f, %.2f); %d other cells of the strip pressed east beside it." \
   $registers $cone [expr {$area / 1e6}] [expr {($x1 - $x0) / 1e3}] [expr {($y1 - $y0) / 1e3}] \
   [expr {$x0 / 1e3}] [expr {$y0 / 1e3}] $moved_out]
 if {$moved_in != [dict size $members]} { error "tx region: moved $moved_in of [dict size $members] members" }
