@@ -118,3 +118,11 @@ tile_place_8,clb_tile,4dbb504,placement,-73.6,,-0.4,,,,27405,make tile-place TIL
 loopflow_1,clb_tile,4dbb504,probe (loops),5.7,,,,,,,tile_route_7's tree with placement parasitics at SS in one openroad session: setup -15.9 ps with the timer's 3524 loop cuts and -133.0 ps (carry_out[1]) with the 120 breakpoints opened by flow/clb_tile/open_loops.tcl; after repair_timing through the wrapper (setup with the loops opened; 118 s; 52 cells resized; then hold with the loops closed) +5.7 ps opened and closed; a first version with ports in place of stand-in registers stopped at the next estimate (ORD-2008)
 top_route_27t,clb_fabric,4dbb504,global route (probe),-96.9,,-29.5,,,,,flow/clb_fabric/grt_balance.tcl on top run 27's global route (r6 views) in a session of its own: trunk levels 584.3 to 633.3 ps brought together with 7 cells and end nodes with 3; the groups to the latest (738.4 ps) with 663 cells; leaves then 707.7 to 751.4 ps and tile pins with their view 718.9 to 740.1 ps; timing before repair setup -101.4 -> -96.9 ps and hold -92.7 -> -29.5 ps; led to the 95th-percentile aim
 top_place_29,clb_fabric,4dbb504,placement,50.6,,-0.3,,,,48387,top run 27's floorplan (30 um west strip) and tile_route_6's views and windowed abstract; placement from 3_3 with BUFx2 port buffers (top run 27: 25.2 ps with HB port buffers); ORFS metrics with ideal clocks
+tile_route_8,clb_tile,4dbb504,detailed route,-34.0,-96.9,4.3,0,0,,30008,make tile-back on tile_place_8 with the loops opened for the setup repair after the tree (flow/clb_tile/open_loops.tcl): tree stage 1606 hold buffers for 1565 endpoints and setup met with the loops opened; global route 0 overflow with setup +3.9 ps and hold +8.0 ps; detailed route 12 passes to 0 violations in 2 h 05 min at 8 threads; routed before the ECO setup -34.0 ps and hold +4.3 ps (eco session estimate); utilisation 55.9%
+tile_eco_6,clb_tile,4dbb504,ECO,5.9,0.0,4.3,,,,,make tile-eco-swap on tile_route_8: 7 threshold-voltage swaps (no cell moved and no wire touched); the session's estimate setup +5.9 ps and hold +4.3 ps; GDS and views written again (make tile-gds tile-views)
+loop_timing_12,clb_tile,4dbb504,check (loops),-49.3,,23.9,,,,,make check-loops on tile_route_8 with the swap ECO: LOOPS FAIL; 1060 arcs cut by sta in func; func SS: 62 cut arcs carry setup misses and 27 endpoints miss in the opened tile (worst -49.3 ps from u_cluster_1/g_slot[0].u_module/bypass_enable to u_cluster_1/g_slot[10].u_module/q[3]); FF and shift met; hold met (tile_route_7: -152.0 ps on 43 endpoints)
+clb_tile_9,clb_tile,4dbb504,sign-off,7.4,,5.9,,,3832.3,,signoff run --record in full on tile_route_8 with tile_eco_6: SIGNOFF OPEN; 25 checks pass (lvs drc electrical slack clocks ir gatesim mutants routing among them); equiv (96 outputs) and constrained (1094 and 1092 cut arcs) tried again and open on their tool rows; setup +7.4 ps (SS) hold +5.9 ps (FF); utilisation 55.9%; IR 0.322%; power 6.86 mW; clock skew 32.5 ps; latency 214.9 ps; port skew 21.7 ps
+top_route_29,clb_fabric,4dbb504,global route,-16.7,-28.2,-3.2,290,,,54408,make top-cts top-grt on top_place_29 with the balance on the global routes: 2040 hold buffers after the tree; first global route 167 overflow (144 of its cells in the west strip; 127 of them on M3 and M5 at y = 160 to 180 um below the tx box); balance 9 trunk cells and 411 group cells (leaves 629.3 to 710.6 ps); after the stage's repair 290 overflow (228 in the west strip); first attempt stopped in the balance (one insertion rerouting for over 12 minutes)
+top_route_29a,clb_fabric,4dbb504,global route (probe),,,,12,,,,top_place_29's tree routed with -congestion_iterations 30 and no repair: overflow 388 / 153 / 92 / 38 / 10 / 6 congestion cells after 5 / 10 / 15 / 20 / 25 / 30 iterations and 12 overflow at the end; 5100 s against 990 s for 10 iterations
+top_place_30,clb_fabric,e01ad79,placement,119.8,,-0.5,,,,48359,top_place_29 from 3_3 with the tx box at its members' width (6.10 x 56.16 um) holding the 257 tx output port buffers; 4364 strip cells pressed east beside it; ORFS metrics with ideal clocks (top_place_29: +50.6 ps)
+top_route_30,clb_fabric,e01ad79,global route,5.3,0.0,3.8,74,,,54345,make top-cts top-grt on top_place_30: 1591 hold buffers for 2327 endpoints after the tree; first global route 48 overflow (21 of its 24 cells at x = 55.3 um in the channel below tile 2, where the delay cells of eight gate copies stood together); balance 8 trunk cells and 516 group cells (leaves 683.1 to 750.3 ps, tile pins with their view 698.5 to 720.0 ps); after the stage's repair setup +5.3 ps and hold +3.8 ps with 74 overflow (51 in the channels, 14 at tile edges, 8 in the west strip)

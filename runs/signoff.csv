@@ -21,15 +21,15 @@ clb_fabric,wire_length_um,1.1286e+06
 clb_tile,bench_cycles,4000
 clb_tile,bench_workload_end_ns,4787.2
 clb_tile,bench_workload_start_ns,83.202
-clb_tile,cell_area_um2,3853.81
+clb_tile,cell_area_um2,3832.29
 clb_tile,core_area_um2,6915.59
 clb_tile,die_area_um2,7279.5
 clb_tile,excepted_endpoints,0
 clb_tile,exceptions,6
-clb_tile,hold_slack_ns,0.003572
+clb_tile,hold_slack_ns,0.005897
 clb_tile,period_ns,1.176
-clb_tile,power_mw,6.9712
-clb_tile,setup_slack_ns,0.004631
+clb_tile,power_mw,6.86229
+clb_tile,setup_slack_ns,0.007443
 clb_tile,synth_cells,25597
 clb_tile,timed_endpoints,15406
-clb_tile,wire_length_um,175374
+clb_tile,wire_length_um,157828

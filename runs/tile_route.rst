@@ -239,3 +239,42 @@ were not in it. The ECO stages now delete the GDS so that it is written again. W
 written again, sign-off run clb_tile_8 (``--record``) ends SIGNOFF OPEN: 25 checks pass,
 among them lvs, drc, electrical, slack, clocks, ir, gatesim and mutants, and only equiv and
 constrained stay open, on their 'tool:' rows.
+
+tile_route_8: named port buffers and the loops opened for repair
+-----------------------------------------------------------------
+
+The tile was placed again from global placement (tile_place_8) with its port buffers named
+BUFx2 (``BUFFER_PORTS_ARGS``): ``buffer_ports`` takes the smallest buffer of the libraries,
+and with the HB delay cells freed for hold repair that was HB1xp67 or HB3xp67. The setup
+repair after the tree ran with the configurable loops opened at their breakpoints
+(runs/tile_breakpoints.rst), and the tile was routed and given the swap-only ECO.
+
+=====================================  =====================  =====================
+Figure                                 tile_route_7           tile_route_8
+=====================================  =====================  =====================
+output port buffers                    135 HB1xp67 of 170     BUFx2
+placement, utilisation                 50%                    49.2%
+hold buffers after the tree            about 1,628            1,606 (1,565 endpoints)
+global route overflow                  0                      0
+setup / hold at global route                                  +3.9 / +8.0 ps
+detailed route passes to 0 violations  13                     12 (2 h 05 min, 8 threads)
+threshold-voltage swaps in the ECO     19                     7
+setup / hold at sign-off               +4.6 / +3.6 ps         +7.4 / +5.9 ps
+utilisation, routed                    56.2%                  55.9%
+clock skew / latency at sign-off       26.3 / 215 ps          32.5 / 214.9 ps
+IR drop                                0.244%                 0.322%
+make check-loops, func SS              -152.0 ps, 43 ends     -49.3 ps, 27 ends
+sign-off                               clb_tile_8: OPEN       clb_tile_9: OPEN
+=====================================  =====================  =====================
+
+Sign-off run clb_tile_9 (``--record``) ends SIGNOFF OPEN with 25 checks passed; equiv and
+constrained were tried again with signoff 1.6d and stay open on their 'tool:' rows (equiv
+reports the same 96 routing outputs; constrained lists 1,094 and 1,092 cut arcs).
+
+The loop check improved from -152.0 to -49.3 ps but still fails (loop_timing_12): 27
+endpoints miss at SS in func, all through arcs that the timer cuts, worst from the
+``bypass_enable`` register of slot 0 of cluster 1 to a module register of slot 10. The
+repair at the tree saw these paths with the loops opened and met them on placement
+parasitics; the global route stage's repair and the ECO still run with the timer's own cuts,
+since the stand-ins' nets would have no global routes, and the routed wires made the paths
+longer. Opening the loops in those repairs too is the next step.

@@ -644,3 +644,42 @@ to 418 ps and the registers from 566 to 645 ps (5th to 95th percentile) with glo
 parasitics. The trunk has to be routed as drawn (pre-routed on the upper layers, or
 balanced again on the global routes) before detailed routing. ``make top-route`` refuses
 to start from a global route with overflow, so run 27 has not been detail-routed.
+
+Top runs 28 to 30: port buffers, the balance on the global routes, the tx box
+-------------------------------------------------------------------------------
+
+Top run 28 placed the top with tile_route_7's views (runs/top_place.rst) and run 29 again
+with tile_route_6's views, after the port buffers were named (BUFx2 in place of the HB delay
+cells that ``buffer_ports`` took as the smallest buffer). Both kept the 30 um west strip.
+
+=========================================  ===============  ===============  ===============
+Figure                                     top run 27       top run 28       top run 29
+=========================================  ===============  ===============  ===============
+Port buffers                               HB1xp67, HB3xp67 HB1xp67, HB3xp67 BUFx2
+Setup at placement, ideal clocks           +25.2 ps         -71.3 ps         +50.6 ps
+Hold buffers after the tree                1,723            1,981            2,040
+First global route overflow                43               232              167
+Balance on the global routes               none             none             9 trunk, 411 group cells
+Overflow after the stage's repair          53 (27r)         333              290
+  of it in the west strip                  37               284              228
+Setup / hold after the stage's repair      +7.0 / +4.0 ps   -14.1 / +5.0 ps  -16.7 / -3.2 ps
+=========================================  ===============  ===============  ===============
+
+Run 27's low overflow did not repeat. In run 29 the first route's strip overflow lay on the
+vertical layers in one band, y = 160 to 180 um, at the lower edge of the tx box (172.3 to
+228.4 um). Summed over the strip, M3, M5 and M7 were 85 to 98% used from y = 100 to 260 um,
+and 97 to 98% in that band. Of the 1,316 nets whose global routes cross the strip at
+y = 170 um, 139 ran from a tx output port buffer to its pin: the port buffers were not members
+of the box, so the box pressed them out with the strip's other 16,968 cells, which it pushed
+above and below itself, while the box, as wide as the strip and as tall as the tx pins' span,
+held its members at 11%. The box is now as wide as its members need at a density of 0.5
+(6.10 by 56.16 um), the 257 output port buffers are members, and only the cells beside its
+rows are pressed east (4,364 in top run 30).
+
+The balance on the global routes (``grt_balance.tcl``) brought run 29's four levels and
+eight end nodes together with 9 delay cells. The groups spread 100 ps before it (aim at the
+95th percentile, 658.7 ps) and 81 ps after it (leaves 629.3 to 710.6 ps, tile pins with their
+view 642.6 to 654.4 ps). The latest groups sit below clock repeaters in the congested
+strip: the net from ``clock_repeater_82`` to ``clock_repeater_83`` carried 14.6 fF with
+placement estimates and 36.4 fF on its global route, and its stage took 90.5 ps against
+53.6 ps. Congestion in the strip thus also costs clock skew.

@@ -20,35 +20,27 @@ SIGNOFF FAIL). Since then:
   (`clock_trunk.tcl`, `clock_balance.tcl`; the specification's clocking section): an H-tree
   trunk in the channels to an end node under each tile's clock pin, the flow's own leaves
   and branches, a copy of each clock gate beside each group of its registers, and delay
-  cells after the tree that bring every leaf and tile pin to one arrival. On top_place_10
-  the fab_clk registers lie within 617 to 638 ps at SS (5th to 95th percentile; 578 to 835
-  ps on the stock tree), the tile pins within 1.7 ps, and after repair setup is +5.8 ps and
-  hold +0.45 ps with 1,927 hold buffers (8,722 before), none of them on the tx entries or a
-  tile input (top_route_26, runs/top_clock.rst).
-- The tile's abstract leaves a window round every signal pin, and the top reads the
-  abstract itself. The global router sees the tiles as plain cells only while it routes
-  (runs/top_route.rst). With the designed tree, 9,173 of the 18,803 overflow left lay in
-  the west strip's vertical layers (top_route_25g), so the west strip is now 30 um wide.
-  Top run 27, from the floorplan with every change, places at +25.2 ps, and its global
-  route overflows by 43 (run 22: 10,755). With the stage's repair on the global routes'
-  parasitics, setup and hold are met at global route (+7.0 and +4.0 ps) with 53 overflow
-  left (top_route_27r). Detailed routing starts only from zero overflow (`make top-route`
+  cells after the tree that bring every leaf and tile pin to one arrival. The global route
+  stage balances the trunk's levels, its end nodes and the groups again on its own
+  parasitics (`grt_balance.tcl`), since the router does not lay every trunk net as drawn.
+- Port buffers at both levels are now BUFx2: `buffer_ports` had taken the HB delay cells,
+  freed for hold repair, as the smallest buffer. The tx box in the west strip is as wide as
+  its members need and holds the tx output port buffers. Top run 30 (tile_route_6's views)
+  places at +119.8 ps (top_place_30), and its global route stage ends with setup +5.3 ps and
+  hold +3.8 ps and 74 overflow (top_route_30; 290 in top run 29 before the tx box change,
+  runs/top_route.rst). Detailed routing starts only from zero overflow (`make top-route`
   refuses otherwise), so the top has not been routed again.
-- The tile is rebuilt with the HB delay cells freed for hold repair (about 1,625 hold
-  buffers against 2,358), `test_mode` buffered at placement, and two guard tracks on each
-  side of every M6 band (tile_route_7, picture above). After 19 threshold-voltage swaps its
-  sign-off (run clb_tile_8, recorded) is SIGNOFF OPEN: 25 checks pass, among them lvs,
-  drc, electrical, slack (setup +4.6 ps, hold +3.6 ps), clocks, IR and gate-level
-  simulation, and only equiv and constrained stay open on their 'tool:' rows. Its design
-  repair also took HB1xp67 delay cells as output port buffers (135 of 170), so its routing
-  outputs leave later, and the top placed with its views misses the placement bound
-  (-71.3 ps, top_place_28, against +25.2 ps with tile_route_6's views): the HB cells must be
-  kept to hold repair alone.
+- The tile is rebuilt with BUFx2 port buffers and its setup repair after the tree run with
+  the configurable loops opened at their breakpoints (tile_route_8, picture above). After
+  seven threshold-voltage swaps its sign-off (run clb_tile_9, recorded) is SIGNOFF OPEN: 25
+  checks pass, among them lvs, drc, electrical, slack (setup +7.4 ps, hold +5.9 ps), clocks,
+  IR and gate-level simulation, and only equiv and constrained stay open on their 'tool:'
+  rows, tried again with signoff 1.6d.
 - The timer's loop cuts are shown to be a fault of the timer on a twelve-cell ring
   (tests/cases/timer_loop_ring), and `make check-loops` stands in for the constrained
-  check. It fails today: with every breakpoint opened, 43 endpoints miss setup at SS in
-  func through arcs that the timer cut, worst -152.0 ps into `carry_out` on the rebuilt
-  tile (loop_timing_11; -123.4 ps on tile_route_6, runs/tile_breakpoints.rst).
+  check. It still fails, at -49.3 ps on 27 endpoints at SS in func (loop_timing_12; -152.0 ps
+  on tile_route_7), because the global route stage's repair and the ECO still repair with
+  the timer's own cuts (runs/tile_breakpoints.rst).
 
 RTL freeze is declared in runs/rtl_freeze.rst at commit f7f5c88, with one later change
 listed there. Every open item is listed in `signoff/pending` with its figure.
@@ -57,28 +49,28 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +4.6 ps (SS), hold +3.6 ps (FF), both modes, after 19 threshold-voltage swaps on the routed tile | signoff clb_tile_8 |
-| Tile clock tree | skew and latency reported | skew 26.3 ps, latency 215 ps (SS), port skew 16.9 ps | signoff clb_tile_8 |
-| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | fab_clk registers 609 to 643 ps at SS after the tree (34 ps), tile pins within 1.7 ps of each other on their aim, clock slew at most 41.8 ps at SS; not yet routed or signed off | top_route_25, top_route_26 (runs/top_clock.rst) |
-| Fabric clock, top, after the tree | 1.176 ns, SS and FF | setup +5.8 ps, hold +0.45 ps after repair with 1,927 hold buffers for 2,013 endpoints (placement parasitics) | top_route_26 |
-| Fabric clock, top, placed | WNS no worse than -59 ps at placement | +25.2 ps with ideal clocks, 30 um west strip (earlier +14.1 ps, top_place_10; -84.3 ps, top_place_8) | top_place_27 |
+| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +7.4 ps (SS), hold +5.9 ps (FF), both modes, after 7 threshold-voltage swaps on the routed tile | signoff clb_tile_9 |
+| Tile clock tree | skew and latency reported | skew 32.5 ps, latency 214.9 ps (SS), port skew 21.7 ps | signoff clb_tile_9 |
+| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | after the tree fab_clk registers 609 to 643 ps at SS (top_route_25); on the global routes, balanced again, leaves 683.1 to 750.3 ps and tile pins with their view 698.5 to 720.0 ps at SS; not yet routed or signed off | top_route_25, top_route_30 (runs/top_clock.rst, runs/top_route.rst) |
+| Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +5.3 ps, hold +3.8 ps after the stage's repair on global-route parasitics, 1,591 hold buffers after the tree (tile_route_6's views) | top_route_30 |
+| Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup +18.5 ps and hold -259.5 ps (SS), hold -165.4 ps (FF); shift: hold -81.8 ps (SS), -62.6 ps (FF) (open) | `make flat-timing-final` (top_route_22, tile_route_6) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -314.6 ps (SS, 406 endpoints, tile 6's routing outputs, its clock pin 250 ps late), hold -134.6 ps (FF, 1,106 endpoints, tx entries into tx_data), after 1,050 hold buffers (open) | signoff clb_fabric_2 |
-| Top routing | no overflow, then GDS | global route 53 overflow (37 in the west strip) after repair with setup +7.0 ps and hold +4.0 ps, on the designed tree with the 30 um west strip; not detail-routed since (open); run 22: 10,755 overflow, 2,016 violations after six passes | top_route_27r, top_route_22g, top_route_22d |
+| Top routing | no overflow, then GDS | global route 74 overflow after the stage's repair (first route 48; 51 in the channels, 8 in the west strip); not detail-routed since (open); run 22: 10,755 overflow, 2,016 violations after six passes | top_route_30, top_route_22g, top_route_22d |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
 | Top size | the trial synthesis figure in the specification (Size) | 35,879 synthesised; size check passes at 33,248 without buffers and ties (at most 42,000) | `make top-synth` (top_place_10), size_top |
-| Tile utilisation | 52% at placement | 50% placed, 56.2% routed with the HB hold cells (58.2% before them), 85.32 um square | tile_route_7, signoff clb_tile_8 |
+| Tile utilisation | 52% at placement | 49.2% placed, 55.9% routed, 85.32 um square | tile_place_8, signoff clb_tile_9 |
 | SLVT share | at most 32% of cells | tile 19.7%, top 3.7%, fabric 17.0% of 288,828 cells | `make check-vt` (tile_route_6, top_route_22) |
-| Static IR drop, tile | 0.5% of the 3% budget | 0.244% (1.71 mV) at the workload's power, 6.97 mW | signoff clb_tile_8 |
+| Static IR drop, tile | 0.5% of the 3% budget | 0.322% (2.26 mV) at the workload's power, 6.86 mW | signoff clb_tile_9 |
 | Static IR drop, fabric | 3% at 1.25 times peak in every instance | routed top of run 22: top grid 0.786% at peak, worst u_tile_4 1.040% at peak and 1.300% at 1.25 times peak with its own drop (default activity); sign-off's ir check passes | `make top-ir` (top_route_22), signoff clb_fabric_2 |
 | Frame read latency | at most 5 cycles | 4 cycles on every read of all 11 runs (monitor in the probe build only) | `make bench-top-probe` (tb_latency_probe) |
-| Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup -152.0 ps at SS in func, 43 endpoints through 102 cut arcs (frame and bypass-enable registers to carry_out); FF, shift and hold met (open) | `make check-loops` (loop_timing_11 on tile_route_7; loop_timing_8: -123.4 ps) |
+| Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup -49.3 ps at SS in func, 27 endpoints through 62 cut arcs (bypass-enable registers to module registers); FF, shift and hold met (open) | `make check-loops` (loop_timing_12 on tile_route_8; loop_timing_11: -152.0 ps) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in (the latter fails); top FAIL (run 22) | signoff clb_tile_8, clb_fabric_2 |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in (the latter fails); top FAIL (run 22) | signoff clb_tile_9, clb_fabric_2 |
 
 ## Layout of the repository
 
