@@ -126,3 +126,6 @@ top_route_29,clb_fabric,4dbb504,global route,-16.7,-28.2,-3.2,290,,,54408,make t
 top_route_29a,clb_fabric,4dbb504,global route (probe),,,,12,,,,top_place_29's tree routed with -congestion_iterations 30 and no repair: overflow 388 / 153 / 92 / 38 / 10 / 6 congestion cells after 5 / 10 / 15 / 20 / 25 / 30 iterations and 12 overflow at the end; 5100 s against 990 s for 10 iterations
 top_place_30,clb_fabric,e01ad79,placement,119.8,,-0.5,,,,48359,top_place_29 from 3_3 with the tx box at its members' width (6.10 x 56.16 um) holding the 257 tx output port buffers; 4364 strip cells pressed east beside it; ORFS metrics with ideal clocks (top_place_29: +50.6 ps)
 top_route_30,clb_fabric,e01ad79,global route,5.3,0.0,3.8,74,,,54345,make top-cts top-grt on top_place_30: 1591 hold buffers for 2327 endpoints after the tree; first global route 48 overflow (21 of its 24 cells at x = 55.3 um in the channel below tile 2, where the delay cells of eight gate copies stood together); balance 8 trunk cells and 516 group cells (leaves 683.1 to 750.3 ps, tile pins with their view 698.5 to 720.0 ps); after the stage's repair setup +5.3 ps and hold +3.8 ps with 74 overflow (51 in the channels, 14 at tile edges, 8 in the west strip)
+equiv_tile_8,clb_tile,aab5d0c,check (equiv),,,,,,,,make check-equiv-tile on tile_route_8's synthesised and final netlists: EQUIV PASS with 4091 of 4091 compare points proved equal (3728 flops, 73 clock gates and 120 breakpoints cut)
+tile_gx_1,clb_tile,aab5d0c,global route (probe),,,,,,,,tile_route_8's tree through the global route stage with the loops opened for its repair inside an incremental global route: 110 endpoints with setup misses found with the loops opened; the repair stopped with EST-0104 (inconsistent parasitics state); the flow keeps that stage's repair on the timer's own cuts
+top_place_31,clb_fabric,aab5d0c,placement,39.3,0.0,-0.5,,,,48278,make top-floorplan top-place (TOP_WORK=build/top31) with tile_route_8's abstract and views: worst the clock-crossing path u_cdc.f_wdata[1] into u_frame_bus.frm_wdata[69] under its 1176 ps maximum delay; 38846 cells of the top's own at 20.7% of the core; tx box 6.10 x 56.16 um with 4359 strip cells pressed east

@@ -229,3 +229,9 @@ setup repair with the loops opened                                 118 s, 52 cel
 =====================================================  ==========  ===========
 
 The figures of the rebuilt tile follow in runs/tile_route.rst.
+
+A probe on tile_route_8's tree (``tile_gx_1``) opened the loops for the global route stage's
+repair too: an incremental global route was opened, the stand-ins added and the parasitics
+estimated on the global routes. The repair found 110 endpoints with setup misses with the
+loops opened, and then stopped with EST-0104 (inconsistent parasitics state), so the flow
+keeps the global route stage's repair on the timer's own cuts for now.

@@ -305,3 +305,30 @@ The west strip is 30.24 um wide (runs/top_route.rst, top run 27), with the rest 
 as in top_place_10. Placement with ideal clocks: setup +25.2 ps, hold +3.3 ps, 39,050 cells
 of the top's own at 20.8% of the core. runs/clb_fabric_placed.png now shows this placement;
 the tx box is 28.08 by 56.16 um at (1.08, 172.26), the strip's full width.
+
+Runs 29 to 31: BUFx2 port buffers, the tx box at its members' width
+-------------------------------------------------------------------
+
+``buffer_ports`` took the smallest buffer, which with the HB delay cells freed for hold
+repair was HB1xp67 or HB3xp67 (472 of the 526 top ports in run 27). The port buffers are now
+BUFx2 (``BUFFER_PORTS_ARGS``). The tx box is as wide as its members need at a density of
+0.5 and holds the 257 tx output port buffers, and only the cells beside its rows are pressed
+east (runs/top_route.rst).
+
+=====================================  ==============  ==============  ==============
+Figure                                 top_place_29    top_place_30    top_place_31
+=====================================  ==============  ==============  ==============
+tile views                             tile_route_6    tile_route_6    tile_route_8
+port buffers                           BUFx2           BUFx2           BUFx2
+tx box                                 28.08 x 56.16   6.10 x 56.16    6.10 x 56.16
+strip cells pressed out                16,968 (above   4,364 (east)    4,359 (east)
+                                       and below)
+setup WNS, ideal clocks (ps)           +50.6           +119.8          +39.3
+cells                                  48,387          48,359          48,278
+=====================================  ==============  ==============  ==============
+
+The figures are the flow's placement metrics; top_place_31 ran through ``make
+top-floorplan top-place`` (TOP_WORK=build/top31) with tile_route_8's abstract and views,
+and its worst path is the clock-crossing path from ``u_cdc.f_wdata[1]`` into
+``u_frame_bus.frm_wdata[69]`` under its 1,176 ps maximum delay. runs/clb_fabric_placed.png
+now shows top_place_31.
