@@ -129,3 +129,5 @@ top_route_30,clb_fabric,e01ad79,global route,5.3,0.0,3.8,74,,,54345,make top-cts
 equiv_tile_8,clb_tile,aab5d0c,check (equiv),,,,,,,,make check-equiv-tile on tile_route_8's synthesised and final netlists: EQUIV PASS with 4091 of 4091 compare points proved equal (3728 flops, 73 clock gates and 120 breakpoints cut)
 tile_gx_1,clb_tile,aab5d0c,global route (probe),,,,,,,,tile_route_8's tree through the global route stage with the loops opened for its repair inside an incremental global route: 110 endpoints with setup misses found with the loops opened; the repair stopped with EST-0104 (inconsistent parasitics state); the flow keeps that stage's repair on the timer's own cuts
 top_place_31,clb_fabric,aab5d0c,placement,39.3,0.0,-0.5,,,,48278,make top-floorplan top-place (TOP_WORK=build/top31) with tile_route_8's abstract and views: worst the clock-crossing path u_cdc.f_wdata[1] into u_frame_bus.frm_wdata[69] under its 1176 ps maximum delay; 38846 cells of the top's own at 20.7% of the core; tx box 6.10 x 56.16 um with 4359 strip cells pressed east
+top_route_30b,clb_fabric,aab5d0c,global route (probe),5.7,0.0,2.3,53,,,,top_place_30 through the tree and the global route stage with each balance delay cell put half the remaining way from the cell that feeds its driver towards the driver (not kept): after the tree groups up to 30.3 ps after the aim (top run 30: 3.3 ps); first global route 28 overflow (15 of its 19 cells still at x = 55 um, y = 200 um); leaves 655.9 to 725.4 ps on the global routes; after the stage's repair setup +5.7 ps and hold +2.3 ps with 53 overflow
+top_route_31,clb_fabric,aa9aa77,global route,7.3,0.0,4.9,58,,,54311,make top-cts top-grt (TOP_WORK=build/top31) on top_place_31 with tile_route_8's views: 2174 hold buffers after the tree (groups within 30.9 ps before and 5.0 ps after the aim); first global route 25 overflow; balance 5 trunk cells and 480 group cells, leaves 678.7 to 724.7 ps and tile pins with their view 690.5 to 708.9 ps; after the stage's repair (253 hold buffers) setup +7.3 ps and hold +4.9 ps with 58 overflow (35 in the channels, 14 in the west strip, 8 at tile edges)

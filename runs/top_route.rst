@@ -683,3 +683,28 @@ view 642.6 to 654.4 ps). The latest groups sit below clock repeaters in the cong
 strip: the net from ``clock_repeater_82`` to ``clock_repeater_83`` carried 14.6 fF with
 placement estimates and 36.4 fF on its global route, and its stage took 90.5 ps against
 53.6 ps. Congestion in the strip thus also costs clock skew.
+
+=========================================  ===============  ===============  ===============
+Figure                                     top run 30       top run 30b      top run 31
+=========================================  ===============  ===============  ===============
+Tile views                                 tile_route_6     tile_route_6     tile_route_8
+Delay cells of the balance                 at the driver    along the wire   at the driver
+Groups after the tree, from the aim        -35.5 / +3.3 ps  -35.5 / +30.3   -30.9 / +5.0 ps
+First global route overflow                48               28               25
+Leaves on the global routes                683.1-750.3 ps   655.9-725.4 ps   678.7-724.7 ps
+Tile pins with their view                  698.5-720.0 ps   671.9-682.5 ps   690.5-708.9 ps
+Setup / hold after the stage's repair      +5.3 / +3.8 ps   +5.7 / +2.3 ps   +7.3 / +4.9 ps
+Overflow after the stage's repair          74               53               58
+=========================================  ===============  ===============  ===============
+
+Top run 30b put each balance delay cell half the remaining way from the cell that feeds its
+driver towards the driver, so that chains lie along their wires. It cut the first route's
+overflow, but left groups up to 30 ps after the aim after the tree, since the rounds cannot
+take delay out, and was not kept. In runs 30 and 30b most of the first route's overflow
+lies in one gcell column of the channel below tile 2 (x = 55.3 um, y = 194 to 205 um),
+beside the tx box, on the horizontal layers; its cause is not traced yet.
+
+Top run 31 is the committed flow from the floorplan with tile_route_8's abstract and views
+(``make top-floorplan top-place top-cts top-grt`` with TOP_WORK=build/top31). Its global
+route stage meets setup and hold on global-route parasitics, and 58 overflow is left, so it
+has not been detail-routed.

@@ -25,10 +25,10 @@ SIGNOFF FAIL). Since then:
   parasitics (`grt_balance.tcl`), since the router does not lay every trunk net as drawn.
 - Port buffers at both levels are now BUFx2: `buffer_ports` had taken the HB delay cells,
   freed for hold repair, as the smallest buffer. The tx box in the west strip is as wide as
-  its members need and holds the tx output port buffers. Top run 30 (tile_route_6's views)
-  places at +119.8 ps (top_place_30), and its global route stage ends with setup +5.3 ps and
-  hold +3.8 ps and 74 overflow (top_route_30; 290 in top run 29 before the tx box change,
-  runs/top_route.rst). Detailed routing starts only from zero overflow (`make top-route`
+  its members need and holds the tx output port buffers. Top run 31, from the floorplan with
+  tile_route_8's views, places at +39.3 ps (top_place_31), and its global route stage ends
+  with setup +7.3 ps and hold +4.9 ps and 58 overflow (top_route_31; 290 in top run 29 before
+  the tx box change, runs/top_route.rst). Detailed routing starts only from zero overflow (`make top-route`
   refuses otherwise), so the top has not been routed again.
 - The tile is rebuilt with BUFx2 port buffers and its setup repair after the tree run with
   the configurable loops opened at their breakpoints (tile_route_8, picture above). After
@@ -51,13 +51,13 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +7.4 ps (SS), hold +5.9 ps (FF), both modes, after 7 threshold-voltage swaps on the routed tile | signoff clb_tile_9 |
 | Tile clock tree | skew and latency reported | skew 32.5 ps, latency 214.9 ps (SS), port skew 21.7 ps | signoff clb_tile_9 |
-| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | after the tree fab_clk registers 609 to 643 ps at SS (top_route_25); on the global routes, balanced again, leaves 683.1 to 750.3 ps and tile pins with their view 698.5 to 720.0 ps at SS; not yet routed or signed off | top_route_25, top_route_30 (runs/top_clock.rst, runs/top_route.rst) |
-| Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +5.3 ps, hold +3.8 ps after the stage's repair on global-route parasitics, 1,591 hold buffers after the tree (tile_route_6's views) | top_route_30 |
+| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | after the tree fab_clk registers 609 to 643 ps at SS (top_route_25); on the global routes, balanced again, leaves 678.7 to 724.7 ps and tile pins with their view 690.5 to 708.9 ps at SS; not yet routed or signed off | top_route_25, top_route_31 (runs/top_clock.rst, runs/top_route.rst) |
+| Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +7.3 ps, hold +4.9 ps after the stage's repair on global-route parasitics, 2,174 hold buffers after the tree and 253 at global route (tile_route_8's views) | top_route_31 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup +18.5 ps and hold -259.5 ps (SS), hold -165.4 ps (FF); shift: hold -81.8 ps (SS), -62.6 ps (FF) (open) | `make flat-timing-final` (top_route_22, tile_route_6) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -314.6 ps (SS, 406 endpoints, tile 6's routing outputs, its clock pin 250 ps late), hold -134.6 ps (FF, 1,106 endpoints, tx entries into tx_data), after 1,050 hold buffers (open) | signoff clb_fabric_2 |
-| Top routing | no overflow, then GDS | global route 74 overflow after the stage's repair (first route 48; 51 in the channels, 8 in the west strip); not detail-routed since (open); run 22: 10,755 overflow, 2,016 violations after six passes | top_route_30, top_route_22g, top_route_22d |
+| Top routing | no overflow, then GDS | global route 58 overflow after the stage's repair (first route 25; 35 in the channels, 14 in the west strip); not detail-routed since (open); run 22: 10,755 overflow, 2,016 violations after six passes | top_route_31, top_route_22g, top_route_22d |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
