@@ -708,3 +708,11 @@ Top run 31 is the committed flow from the floorplan with tile_route_8's abstract
 (``make top-floorplan top-place top-cts top-grt`` with TOP_WORK=build/top31). Its global
 route stage meets setup and hold on global-route parasitics, and 58 overflow is left, so it
 has not been detail-routed.
+
+In top run 31 the first route's overflow again lies mostly at x = 55.3 um in the channel
+between tile rows 1 and 2 (y = 194 to 205 um). The gcells of that channel row are full on
+every horizontal layer from x = 51.9 to 58.7 um (M2 14 of 14, M4 12 of 12, M6 9 of 9 at
+y = 200 um, ``5_1_grt.odb``), so the column at 55.3 um is only where the first track too many
+falls: the channel beside the tx box carries more horizontal traffic than its 9.7 um hold.
+The horizontal traffic of that channel and more horizontal capacity there (M8 between the
+bump bands, or a taller channel) are the next things to look at.
