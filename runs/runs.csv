@@ -131,3 +131,6 @@ tile_gx_1,clb_tile,aab5d0c,global route (probe),,,,,,,,tile_route_8's tree throu
 top_place_31,clb_fabric,aab5d0c,placement,39.3,0.0,-0.5,,,,48278,make top-floorplan top-place (TOP_WORK=build/top31) with tile_route_8's abstract and views: worst the clock-crossing path u_cdc.f_wdata[1] into u_frame_bus.frm_wdata[69] under its 1176 ps maximum delay; 38846 cells of the top's own at 20.7% of the core; tx box 6.10 x 56.16 um with 4359 strip cells pressed east
 top_route_30b,clb_fabric,aab5d0c,global route (probe),5.7,0.0,2.3,53,,,,top_place_30 through the tree and the global route stage with each balance delay cell put half the remaining way from the cell that feeds its driver towards the driver (not kept): after the tree groups up to 30.3 ps after the aim (top run 30: 3.3 ps); first global route 28 overflow (15 of its 19 cells still at x = 55 um, y = 200 um); leaves 655.9 to 725.4 ps on the global routes; after the stage's repair setup +5.7 ps and hold +2.3 ps with 53 overflow
 top_route_31,clb_fabric,aa9aa77,global route,7.3,0.0,4.9,58,,,54311,make top-cts top-grt (TOP_WORK=build/top31) on top_place_31 with tile_route_8's views: 2174 hold buffers after the tree (groups within 30.9 ps before and 5.0 ps after the aim); first global route 25 overflow; balance 5 trunk cells and 480 group cells, leaves 678.7 to 724.7 ps and tile pins with their view 690.5 to 708.9 ps; after the stage's repair (253 hold buffers) setup +7.3 ps and hold +4.9 ps with 58 overflow (35 in the channels, 14 in the west strip, 8 at tile edges)
+top_route_32p1,clb_fabric,0ede044,global route (probe),-87.0,-134.6,-88.7,33,,,,top run 31's 5_1_grt.odb routed again in full (global_route with the stage's ten congestion iterations) after the stage's repair: 33 overflow against 58 but the clock nets' routes move and the balance made on the old routes no longer holds (not kept)
+top_route_32p2,clb_fabric,0ede044,global route (probe),-70.9,-148.7,-31.9,26,,,,as top_route_32p1 with M4 and M5 adjusted by 0.15 in place of 0.25 (not kept)
+top_route_32p3,clb_fabric,0ede044,global route (probe),-7.1,-7.1,-19.2,16,,,,as top_route_32p1 with M2 to M5 and M7 adjusted by 0.15 in place of 0.25 (not kept)

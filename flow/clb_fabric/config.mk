@@ -113,6 +113,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # of it in the west strip and over the tiles beside the tx box). Detailed routing is bounded,
 # so that every stage after it runs and any violation left is counted. Its first pass left
 # 41,932 violations and each pass took 12 to 14 minutes at ten threads (top run 15), so it
-# stops after five.
+# stopped after five. From a global route with tens of overflow (top run 31: 58) it may run
+# twenty passes; the tile, routed from none, needed twelve (tile_route_8).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 20
