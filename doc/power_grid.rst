@@ -188,6 +188,21 @@ percentage points more than the west column in the same row. The drop of one ins
 cannot stand for another's, so ``scripts/ir_report.tcl`` reports the worst pin of each
 instance.
 
+``make top-ir`` takes its activity from the fabric bench's workload run. A bench built with
+``TRACE=1`` in ``tb/Makefile.top`` dumps the design from ``run_start_ns`` when it is given
+``+vcd=PATH``, and the dump is cut at ``run_end_ns``. ``scripts/tile_power.tcl`` reads each
+instance's part of the dump onto the routed tile and gives its power, and the top's cells
+read the rest. Since synthesis flattens both netlists, ``read_vcd`` finds only ports and tile
+pins, so register and clock gate outputs are matched to the dump by name. The target fails
+when the dump or a scope is missing or when the dump reaches less than 95% of a netlist's
+inputs or of its register and clock gate outputs. In run top_ir_31, on the global-routed top
+of run 31 with estimated parasitics and the tile's final database with its SPEF, the
+tiles drew 4.726 to 5.562 mW (42.810 mW in all) and the top's cells 26.271 mW. The dump
+reached every input and every register and clock gate output of the tile and 10,683 of the
+top's 10,693 (state bits that synthesis re-encoded). The top grid dropped 1.111% on VDD and
+1.188% on VSS at peak, and the worst instance was u_tile_3 with 0.596% on the top grid and
+0.918% with the tile's own 0.322% (clb_tile_9), 1.147% at 1.25 times peak.
+
 Drop budget
 -----------
 
@@ -243,6 +258,9 @@ top_ir_22       top run 22, global route      default; tiles 7.41 mW      grid V
 top_ir_22       top run 22, final             default; tiles 7.41 mW      grid VSS 0.937%, VDD
                                                                           0.752%; u_tile_4
                                                                           1.040% with its own
+top_ir_31       top run 31, global route      fabric bench workload;      grid VSS 1.188%, VDD
+                                              tiles 4.726 to 5.562 mW     1.111%; u_tile_3
+                                                                          0.918% with its own
 clb_fabric_2    top run 22, final             fabric bench workload;      VSS 1.091%, VDD
                                               tiles 7.375 mW              0.948%; ir passes
 clb_tile_6      tile_route_6 with the swaps   tile bench workload         VSS 0.287%, VDD
@@ -252,11 +270,10 @@ clb_tile_6      tile_route_6 with the swaps   tile bench workload         VSS 0.
 Open items
 ----------
 
-- The drop of each instance has not been measured at the peak workload's activity. The
-  per-instance figures of ``make top-ir`` use default activity on the top's cells and the
-  tile power of clb_tile_2. A run with the activity of the fabric bench's accumulate window
-  (``run_start_ns`` to ``run_end_ns``) has not been made. Sign-off's ir check uses that
-  window but reports only the worst point of each net.
+- The per-instance figures at the workload's activity come only from run top_ir_31, on a
+  global-routed top with estimated parasitics. The final top has not been analysed this way.
+  In that run the grid solver's total power was 56.8 mW against 69.1 mW for the top's cells
+  and the tiles together, and the difference has not been explained.
 - No analysis covers both levels at once. The instance figures add the tile's drop with
   ideal pins to the top grid's drop with each tile as a fixed load.
 - The top's figures come from the layout of top run 22, in which sign-off found 2,144

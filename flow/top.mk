@@ -85,8 +85,49 @@ top-flat-timing:
 	done; exit $$status
 
 # static drop from the routed database, with the workload's activity and the tiles' power
+# The fabric bench dumps the accumulate window of its workload run (run_start_ns to
+# run_end_ns), each tile instance takes its power from the routed tile with its own part of
+# the dump, and the top's cells take the rest. IR_TILE_DROP_PCT is the tile's own drop at
+# peak from sign-off run clb_tile_9.
+IR_WORK ?= $(TOP_WORK)/ir
+IR_DB ?= $(TOP_RESULTS)/6_final.odb
+IR_SPEF ?= $(wildcard $(basename $(IR_DB)).spef)
+IR_TILE_DB ?= $(TOP_ROOT)/build/tile/results/asap7/clb_tile/base/6_final.odb
+IR_TILE_SPEF ?= $(wildcard $(basename $(IR_TILE_DB)).spef)
+IR_TILE_DROP_PCT ?= 0.322
+IR_WORKLOAD ?= test=workload,seed=1
+IR_SCOPE ?= clb_fabric_tb/dut
+IR_BENCH_BUILD ?= $(IR_WORK)/bench
+IR_BENCH = $(MAKE) --no-print-directory -f $(TOP_ROOT)/tb/Makefile.top TRACE=1 BUILD=$(IR_BENCH_BUILD) JOBS=$(TOP_THREADS)
+IR_VCD = $(IR_WORK)/workload.vcd
+
 top-ir:
-	FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/scripts/ir_report.tcl
+	test -f $(IR_DB)
+	test -f $(IR_TILE_DB)
+	mkdir -p $(IR_WORK)
+	rm -f $(IR_WORK)/workload_run.vcd $(IR_VCD) $(IR_WORK)/tile_power.txt $(IR_WORK)/ir_report.txt
+	$(IR_BENCH) build
+	$(IR_BENCH) run-one RUN=$(IR_WORKLOAD),vcd=$(IR_WORK)/workload_run.vcd > $(IR_WORK)/workload.log
+	grep -qx "BENCH PASS" $(IR_WORK)/workload.log
+	test -s $(IR_WORK)/workload_run.vcd
+	end=$$(sed -n 's/^FIGURE run_end_ns \([0-9][0-9.]*\)$$/\1/p' $(IR_WORK)/workload.log); \
+	test -n "$$end" || { echo "top-ir: no run_end_ns in $(IR_WORK)/workload.log"; exit 1; }; \
+	awk -v end_ps="$$(echo "$$end * 1000 / 1" | bc)" ' \
+	  /^\$$timescale/ && $$2 != "1ps" { print "top-ir: dump timescale is not 1ps" > "/dev/stderr"; exit 1 } \
+	  /^#/ && substr($$0, 2) + 0 > end_ps { print "#" end_ps; cut = 1; exit } \
+	  { print } \
+	  END { if (!cut) exit 1 }' $(IR_WORK)/workload_run.vcd > $(IR_VCD)
+	rm $(IR_WORK)/workload_run.vcd
+	ls -l $(IR_VCD)
+	FLOW_HOME=$(FLOW_HOME) TILE_POWER_DB=$(IR_TILE_DB) TILE_POWER_SPEF=$(IR_TILE_SPEF) TILE_POWER_VCD=$(IR_VCD) \
+	  TILE_POWER_SCOPE=$(IR_SCOPE) TILE_POWER_OUT=$(IR_WORK)/tile_power.txt \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/scripts/tile_power.tcl
+	power=$$(sed -n 's/^tile_mw //p' $(IR_WORK)/tile_power.txt); \
+	test $$(echo $$power | wc -w) = 8 || { echo "top-ir: no eight tile powers in $(IR_WORK)/tile_power.txt"; exit 1; }; \
+	FLOW_HOME=$(FLOW_HOME) IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_ACTIVITY=$(IR_VCD) IR_SCOPE=$(IR_SCOPE) \
+	  IR_TILE_MW="$$power" IR_TILE_SOURCE="$$(sed -n 's/^# //p' $(IR_WORK)/tile_power.txt)" \
+	  IR_TILE_DROP_PCT=$(IR_TILE_DROP_PCT) IR_OUT=$(IR_WORK) \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/scripts/ir_report.tcl
 
 # clock tree, routing and the final database, each stage from the one before
 top-cts:

@@ -134,3 +134,4 @@ top_route_31,clb_fabric,aa9aa77,global route,7.3,0.0,4.9,58,,,54311,make top-cts
 top_route_32p1,clb_fabric,0ede044,global route (probe),-87.0,-134.6,-88.7,33,,,,top run 31's 5_1_grt.odb routed again in full (global_route with the stage's ten congestion iterations) after the stage's repair: 33 overflow against 58 but the clock nets' routes move and the balance made on the old routes no longer holds (not kept)
 top_route_32p2,clb_fabric,0ede044,global route (probe),-70.9,-148.7,-31.9,26,,,,as top_route_32p1 with M4 and M5 adjusted by 0.15 in place of 0.25 (not kept)
 top_route_32p3,clb_fabric,0ede044,global route (probe),-7.1,-7.1,-19.2,16,,,,as top_route_32p1 with M2 to M5 and M7 adjusted by 0.15 in place of 0.25 (not kept)
+top_ir_31,clb_fabric,930d6b5,IR (global route),,,,,,,,make top-ir on top run 31's 5_1_grt.odb (estimated parasitics) with the fabric bench's accumulate window (4071.3 ns) and tile_route_8's final database with its SPEF: tiles 4.726 to 5.562 mW (42.810 mW) and top cells 26.271 mW; top grid VDD 1.111% and VSS 1.188% at peak; worst instance u_tile_3 0.596% on the top grid and 0.918% with the tile's own 0.322% (1.147% at 1.25 times peak)

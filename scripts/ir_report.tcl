@@ -27,12 +27,18 @@ set limits [file join $root signoff clb_fabric.limits.toml]
 set tile_limits [file join $root signoff clb_tile.limits.toml]
 set output [setting IR_OUT [file join $root build top ir]]
 set tile_power [setting IR_TILE_MW ""]
+set tile_source [setting IR_TILE_SOURCE "given in IR_TILE_MW"]
 set tile_drop [setting IR_TILE_DROP_PCT ""]
+set minimum [setting IR_MIN_PCT 95]
 set supply 0.7
 set overload 1.25
 
 foreach file [list $database $sdc $sources $limits $tile_limits] {
   if {![file readable $file]} { fail "cannot read $file" }
+}
+if {$activity ne ""} {
+  if {![file readable $activity]} { fail "cannot read $activity" }
+  if {$scope eq ""} { fail "IR_ACTIVITY needs IR_SCOPE, the dump's path to the fabric" }
 }
 if {[llength $tile_power] ni {1 8}} { fail "IR_TILE_MW needs one power in mW for every tile, or eight" }
 if {[llength $tile_power] == 1} { set tile_power [lrepeat 8 $tile_power] }
@@ -63,11 +69,37 @@ if {$spef ne ""} {
   source [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 setRC.tcl]
   estimate_parasitics -placement
 }
+# top cells at the workload: ports and tile pins by read_vcd, registers and clock gates by name
 if {$activity ne ""} {
+  set workload_procs_only 1
+  source [file join $root scripts tile_power.tcl]
   read_vcd -scope $scope $activity
+  if {[catch {workload_roots} roots]} { fail $roots }
+  if {[catch {window_activity $activity $scope $roots} window]} { fail $window }
+  lassign $window span window_activity
+  set set_count [annotate_roots $roots $window_activity ""]
+  if {[catch {annotated_pins} annotation]} { fail $annotation }
+  lassign $annotation summary pins
+  set vcd_count [expr {[dict exists $summary vcd] ? [dict get $summary vcd] : 0}]
+  set inputs [get_ports -filter "direction == input"]
+  set port_count 0
+  foreach port $inputs {
+    if {[dict exists $pins [get_full_name $port]]} { incr port_count }
+  }
+  set port_pct [expr {100.0 * $port_count / [llength $inputs]}]
+  set root_pct [expr {100.0 * $set_count / [root_count $roots]}]
+  set coverage [format "input ports %d of %d (%.1f%%) and register and clock gate outputs %d of %d\
+ (%.1f%%) from the dump, %d pins by read_vcd, %d pins unannotated" $port_count [llength $inputs] \
+    $port_pct $set_count [root_count $roots] $root_pct $vcd_count [dict get $summary unannotated]]
+  puts "ir_report: $coverage"
+  if {$vcd_count == 0} { fail "read_vcd found nothing under $scope in $activity" }
+  if {$port_pct < $minimum || $root_pct < $minimum} {
+    fail "the dump covers less than $minimum% of the top's inputs or registers"
+  }
 } else {
   puts "ir_report: no workload activity given, so cell power uses default activity and is an estimate"
 }
+set top_power [expr {1000.0 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]
 
 # M8 and M9 carry no resistance in the platform, which stops the solver
 set_layer_rc -layer M8 -resistance 0.01
@@ -128,10 +160,18 @@ proc note {line} {
 }
 proc pct {volts} { format %.3f [expr {100.0 * $volts / $::supply}] }
 
-note "database [file tail $database], activity [expr {$activity eq "" ? "default" : [file tail $activity]}]"
+note "database [file tail $database], parasitics [expr {$spef eq "" ? "estimated from placement" : [file tail $spef]}]"
+if {$activity eq ""} {
+  note "top cells [format %.3f $top_power] mW at default activity"
+} else {
+  note "top cells [format %.3f $top_power] mW at the activity of [file tail $activity],\
+ [format %.1f [expr {$span * 1e9}]] ns under $scope"
+  note "top cells: $coverage"
+}
+note "tiles [format %.3f [expr [join $tile_power +]]] mW, $tile_source"
 note "limits: top grid $top_limit% and tile $tile_limit% at peak; [format %.2f [expr {($top_limit + $tile_limit) * $overload}]]% in all at $overload times peak"
 note "tile own drop: [expr {$tile_drop eq "" ? "not given, so instance totals leave it out" : "$tile_drop% at peak"}]"
-note [format "%-8s %-5s %10s %10s %14s %14s" where net peak_mv peak_pct overload_mv overload_pct]
+note [format "%-8s %9s %-5s %10s %10s %14s %14s" where power_mw net peak_mv peak_pct overload_mv overload_pct]
 set failed 0
 set worst_instance ""
 set worst_total -1
@@ -142,7 +182,8 @@ foreach where [concat top [dict keys $tiles]] {
     set drop [dict get $worst $net $where]
     set total [expr {max($total, $drop)}]
     set label [expr {$where eq "top" ? "top" : "u_tile_$where"}]
-    note [format "%-8s %-5s %10.2f %10s %14.2f %14s" $label $net [expr {1000 * $drop}] [pct $drop] \
+    set power [expr {$where eq "top" ? $top_power : [lindex $tile_power $where]}]
+    note [format "%-8s %9.3f %-5s %10.2f %10s %14.2f %14s" $label $power $net [expr {1000 * $drop}] [pct $drop] \
       [expr {1000 * $overload * $drop}] [pct [expr {$overload * $drop}]]]
   }
   if {$where eq "top"} {

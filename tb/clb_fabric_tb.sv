@@ -1159,6 +1159,7 @@ module clb_fabric_tb;
       set_mode(1);
       run_start = $realtime;
       $display("FIGURE run_start_ns %0.3f", run_start);
+      start_dump();
       pass_samples = 0;
       poll_active = 1;
       frame_reads_active = 1;
@@ -2668,6 +2669,22 @@ module clb_fabric_tb;
   endclass
 
   bench tb = new();
+
+  // activity dump of the accumulate window
+  // $dumpvars in Verilator 5.046 traces the whole model and $dumpoff does nothing, so the dump
+  // runs on to the end of the test and is cut at run_end_ns after the run.
+  string vcd_path = "";
+  initial void'($value$plusargs("vcd=%s", vcd_path));
+
+  task automatic start_dump();
+    if (vcd_path == "") return;
+`ifdef ACTIVITY_DUMP
+    $dumpfile(vcd_path);
+    $dumpvars(0, dut);
+`else
+    tb.fail("+vcd needs the bench built with TRACE=1");
+`endif
+  endtask
 
   // watchdog and dispatch
   initial begin
