@@ -72,7 +72,7 @@ ci:
 signoff: signoff-tile signoff-top signoff-scripts
 
 signoff-tile:
-	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-back tile-eco-swap tile-gds tile-views tile-signoff
+	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-back tile-eco-swap tile-eco-loops tile-gds tile-views tile-signoff
 
 # the sign-off command alone, on the tile as built
 tile-signoff:

@@ -144,6 +144,30 @@ tile-eco-swap:
 	$(TILE_MAKE) do-6_final.sdc do-6_report
 	rm -f $(TILE_RESULTS)/6_1_merged.gds $(TILE_RESULTS)/6_final.gds
 
+# Swaps for the paths through the configurable loops, which the stage above times with the
+# timer's own loop cuts and never sees. They are chosen on the final database and its
+# extracted parasitics with every breakpoint opened (flow/clb_tile/loop_swaps.tcl), made as
+# above, and the final database and report are written again. With no swap chosen, the final
+# database is kept.
+.PHONY: tile-eco-loops
+tile-eco-loops:
+	test -f $(TILE_RESULTS)/6_final.odb
+	test -f $(TILE_RESULTS)/6_final.spef
+	rm -f $(TILE_RESULTS)/5_5_eco_loops.odb $(TILE_RESULTS)/5_5_eco_loops_swaps.txt
+	$(TILE_MAKE) run RUN_SCRIPT=$(TILE_ROOT)/flow/clb_tile/loop_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_loops
+	test -f $(TILE_RESULTS)/5_5_eco_loops_swaps.txt
+	if [ ! -s $(TILE_RESULTS)/5_5_eco_loops_swaps.txt ]; then \
+	  echo "tile-eco-loops: no swaps chosen, 6_final.odb kept"; \
+	else \
+	  ECO_SWAPS=$(TILE_RESULTS)/5_5_eco_loops_swaps.txt ECO_IN=$(TILE_RESULTS)/6_final.odb ECO_OUT=$(TILE_RESULTS)/5_5_eco_loops.odb \
+	    openroad -exit -no_splash -threads $(TILE_THREADS) $(TILE_ROOT)/flow/common/eco_swap_apply.tcl \
+	    > $(TILE_WORK)/logs/asap7/clb_tile/base/5_5_eco_loops_apply.log 2>&1 || exit 1; \
+	  test -f $(TILE_RESULTS)/5_5_eco_loops.odb || exit 1; \
+	  cp $(TILE_RESULTS)/5_5_eco_loops.odb $(TILE_RESULTS)/6_1_fill.odb; \
+	  $(TILE_MAKE) do-6_final.sdc do-6_report || exit 1; \
+	  rm -f $(TILE_RESULTS)/6_1_merged.gds $(TILE_RESULTS)/6_final.gds; \
+	fi
+
 # The GDS is written again after an ECO: the flow judged the earlier one up to date, and
 # sign-off found 38 swapped cells missing from it (run clb_tile_7).
 tile-gds:

@@ -135,3 +135,7 @@ top_route_32p1,clb_fabric,0ede044,global route (probe),-87.0,-134.6,-88.7,33,,,,
 top_route_32p2,clb_fabric,0ede044,global route (probe),-70.9,-148.7,-31.9,26,,,,as top_route_32p1 with M4 and M5 adjusted by 0.15 in place of 0.25 (not kept)
 top_route_32p3,clb_fabric,0ede044,global route (probe),-7.1,-7.1,-19.2,16,,,,as top_route_32p1 with M2 to M5 and M7 adjusted by 0.15 in place of 0.25 (not kept)
 top_ir_31,clb_fabric,930d6b5,IR (global route),,,,,,,,make top-ir on top run 31's 5_1_grt.odb (estimated parasitics) with the fabric bench's accumulate window (4071.3 ns) and tile_route_8's final database with its SPEF: tiles 4.726 to 5.562 mW (42.810 mW) and top cells 26.271 mW; top grid VDD 1.111% and VSS 1.188% at peak; worst instance u_tile_3 0.596% on the top grid and 0.918% with the tile's own 0.322% (1.147% at 1.25 times peak)
+tile_eco_loops_1,clb_tile,f192570,ECO (trial copy),5.4,0.0,,,,,,make tile-eco-loops on a copy of tile_route_8's final database (TILE_WORK=build/tile_loopeco): 27 threshold-voltage swaps chosen with the 120 breakpoints opened; opened-loop setup -41.4 to +5.4 ps; the tile's own timing unchanged (+7.4 ps setup at SS)
+loop_timing_13,clb_tile,f192570,check-loops (trial copy),5.4,0.0,23.9,,,,,make check-loops on tile_eco_loops_1's netlist and SPEF: LOOPS PASS; before on the final netlist with tile_eco_6's 7 swaps -41.4 ps on 21 endpoints (func SS)
+tile_eco_loops_2,clb_tile,f192570,ECO,5.4,0.0,,,,,,make tile-eco-loops on build/tile (tile_route_8 with tile_eco_6): the same 27 swaps; then tile-gds and tile-views (abstract unchanged; SS clock-to-output of the swapped ports up to 21.8 ps faster)
+loop_timing_14,clb_tile,f192570,check-loops,5.4,0.0,23.9,,,,,make check-loops on tile_eco_loops_2's final netlist and SPEF: LOOPS PASS; func SS cut arcs worst +5.4 ps (1060 arcs timed); func FF +366.0; shift met; no loop cut left in the opened copy

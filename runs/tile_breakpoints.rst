@@ -235,3 +235,49 @@ repair too: an incremental global route was opened, the stand-ins added and the 
 estimated on the global routes. The repair found 110 endpoints with setup misses with the
 loops opened, and then stopped with EST-0104 (inconsistent parasitics state), so the flow
 keeps the global route stage's repair on the timer's own cuts for now.
+
+Swaps with the loops opened on the routed tile
+----------------------------------------------
+
+The routed tile's last ECO (``make tile-eco-swap``) chooses its threshold-voltage swaps with
+the timer's own loop cuts, so it never sees the paths through them, and the tile still failed
+``make check-loops`` at SS in func. Run loop_timing_12 (-49.3 ps, 27 endpoints) had timed a
+netlist written before the seven swaps of tile_eco_6. On the final netlist with them the check
+read -41.4 ps on 21 endpoints, worst from ``bypass_enable`` of slot 11 to ``q[2]`` of slot 3
+in cluster 1.
+
+``make tile-eco-loops`` (``flow/clb_tile/loop_swaps.tcl``) loads the final database with its
+extracted SPEF, reads the constraints again as the check does, opens the 120 breakpoints with
+the procedures of ``open_loops.tcl`` and renames each breakpoint's pins in the SPEF to the
+stand-in registers' pins, so that the routed parasitics stay in place. It then runs setup
+repair restricted to threshold-voltage swaps with the flow's 5 ps margin, closes the loops and
+writes the swaps, which ``eco_swap_apply.tcl`` makes on the final database without touching
+a wire. The stage fails if the timer still cuts a loop with the breakpoints open.
+
+Lines from the stage's report (tile_eco_loops_2, on build/tile):
+
+::
+
+  routed, loops opened: setup WNS -41.4 ps, TNS -474.9 ps, 70 endpoints missing setup
+  loops opened, after the swaps: setup WNS 5.4 ps, TNS 0.0 ps, 0 endpoints missing setup
+  loops cut by the timer, after the swaps: setup WNS 7.4 ps, TNS 0.0 ps, hold WNS 5.3 ps
+  swaps: 27 cells chosen
+
+The stage counts 70 missing endpoints where the check counts 21, because its stand-ins add a
+clock-to-output and a setup time where the check uses ports at the mean clock arrival.
+
+=========================  ==============================  ==============================
+``make check-loops``       before (final netlist, 7 swaps)  after (loop_timing_14, 34 swaps)
+=========================  ==============================  ==============================
+func, SS, cut arcs          51 misses, worst -41.4 ps       0 misses, worst +5.4 ps
+func, SS, opened tile       setup -41.4, hold +23.9 ps      setup +5.4, hold +23.9 ps
+func, FF, cut arcs          worst +363.2 ps                 worst +366.0 ps
+shift, SS and FF            met                              met
+=========================  ==============================  ==============================
+
+A trial on a copy (tile_eco_loops_1, loop_timing_13) gave the same 27 swaps and figures. The
+tile's own timing with the timer's cuts is unchanged (setup +7.4 ps at SS, hold +5.9 ps at
+FF), and its SLVT share goes from 19.6% to 19.7% (5,710 of 28,927 cells). Sixteen of the
+swapped cells lie on paths to or from tile ports (rt_e_out, rt_w_out, carry_out, rt_e_in),
+so the tile's timing views were written again: setup at those outputs improves by up to
+21.8 ps at SS, and hold at FF falls by at most 3.0 ps, with 79 ps or more left at each.
