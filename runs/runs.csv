@@ -139,3 +139,5 @@ tile_eco_loops_1,clb_tile,f192570,ECO (trial copy),5.4,0.0,,,,,,make tile-eco-lo
 loop_timing_13,clb_tile,f192570,check-loops (trial copy),5.4,0.0,23.9,,,,,make check-loops on tile_eco_loops_1's netlist and SPEF: LOOPS PASS; before on the final netlist with tile_eco_6's 7 swaps -41.4 ps on 21 endpoints (func SS)
 tile_eco_loops_2,clb_tile,f192570,ECO,5.4,0.0,,,,,,make tile-eco-loops on build/tile (tile_route_8 with tile_eco_6): the same 27 swaps; then tile-gds and tile-views (abstract unchanged; SS clock-to-output of the swapped ports up to 21.8 ps faster)
 loop_timing_14,clb_tile,f192570,check-loops,5.4,0.0,23.9,,,,,make check-loops on tile_eco_loops_2's final netlist and SPEF: LOOPS PASS; func SS cut arcs worst +5.4 ps (1060 arcs timed); func FF +366.0; shift met; no loop cut left in the opened copy
+equiv_tile_9,clb_tile,4f11da6,equivalence,,,,,,,,make check-equiv-tile on tile_eco_loops_2's final netlist: EQUIV PASS 4091 of 4091 compare points proved equal
+clb_tile_10,clb_tile,4f11da6,signoff,7.4,0.0,5.9,,,,,signoff run signoff/clb_tile.toml --record on tile_route_8 with tile_eco_6 and tile_eco_loops_2: SIGNOFF OPEN; 25 pass; equiv (96 outputs) and constrained (1094 and 1092 cut arcs) open on their tool rows; utilisation 55.9%; power 6.86 mW; IR 0.322%; skew 32.5 ps; latency 214.9 ps; port skew 21.7 ps

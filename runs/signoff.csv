@@ -28,8 +28,8 @@ clb_tile,excepted_endpoints,0
 clb_tile,exceptions,6
 clb_tile,hold_slack_ns,0.005897
 clb_tile,period_ns,1.176
-clb_tile,power_mw,6.86229
-clb_tile,setup_slack_ns,0.007443
+clb_tile,power_mw,6.86405
+clb_tile,setup_slack_ns,0.007442
 clb_tile,synth_cells,25597
 clb_tile,timed_endpoints,15406
 clb_tile,wire_length_um,157828
