@@ -100,16 +100,14 @@ capture_ff                  hold slack of the earliest path from the breakpoint 
                             register at FF, counted from the mean clock arrival, ps
 ==========================  ==============================================================
 
-On the routed tile of sign-off run clb_tile_6 (run loop_hops_4) the worst hops at SS are
-1,005.5 ps from bypass to bypass, 942.5 ps from bypass to carry, 317.5 ps from carry to
-bypass and 193.8 ps from carry to carry. One bypass between two module registers takes
-1,726.8 to 2,161.6 ps, so no path through a bypass fits one cycle at SS. One carry
-breakpoint takes 1,143.0 to 1,420.2 ps, so a carry chain can cross from one slot to the
-next only where that breakpoint's figures fit (3 of the 22), and no chain fits across two
-carry breakpoints. With the breakpoints opened the tile also misses setup at SS on paths
-from a module's ``bypass_enable`` register through the output bypass select (-123.4 ps,
-run loop_timing_8), which sign-off does not time, so these figures will change once those
-paths are repaired.
+On the routed tile of sign-off run clb_tile_10 (run loop_hops_5) the worst hops at SS are
+995.3 ps from bypass to bypass, 930.0 ps from bypass to carry, 323.6 ps from carry to bypass
+and 198.5 ps from carry to carry. One bypass between two module registers takes 1,772.7 to
+2,137.0 ps and one carry breakpoint 1,187.5 to 1,354.1 ps, so no register-to-register path
+through a breakpoint fits one cycle at SS (run loop_hops_4 had 3 of 22 carry breakpoints
+within it). The paths that do not pass a breakpoint, such as those from a
+module's ``bypass_enable`` register through the output bypass select, are met at SS and FF
+with every breakpoint opened (``make check-loops``, run loop_timing_14).
 
 The fabric-side stream protocol has a ready latency of 3 cycles in both directions. A
 consumer must accept every rx beat that arrives up to 3 edges after its ready register

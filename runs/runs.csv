@@ -141,3 +141,4 @@ tile_eco_loops_2,clb_tile,f192570,ECO,5.4,0.0,,,,,,make tile-eco-loops on build/
 loop_timing_14,clb_tile,f192570,check-loops,5.4,0.0,23.9,,,,,make check-loops on tile_eco_loops_2's final netlist and SPEF: LOOPS PASS; func SS cut arcs worst +5.4 ps (1060 arcs timed); func FF +366.0; shift met; no loop cut left in the opened copy
 equiv_tile_9,clb_tile,4f11da6,equivalence,,,,,,,,make check-equiv-tile on tile_eco_loops_2's final netlist: EQUIV PASS 4091 of 4091 compare points proved equal
 clb_tile_10,clb_tile,4f11da6,signoff,7.4,0.0,5.9,,,,,signoff run signoff/clb_tile.toml --record on tile_route_8 with tile_eco_6 and tile_eco_loops_2: SIGNOFF OPEN; 25 pass; equiv (96 outputs) and constrained (1094 and 1092 cut arcs) open on their tool rows; utilisation 55.9%; power 6.86 mW; IR 0.322%; skew 32.5 ps; latency 214.9 ps; port skew 21.7 ps
+loop_hops_5,clb_tile,0fab5ed,hop table,,,,,,,,make loop-hops on tile_eco_loops_2's final netlist and SPEF: 5782 hop pairs; worst at SS bypass to bypass 995.3 ps, bypass to carry 930.0, carry to bypass 323.6, carry to carry 198.5; register to register through one bypass 1772.7 to 2137.0 ps and one carry 1187.5 to 1354.1 ps (none within 1176 ps)
