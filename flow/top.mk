@@ -162,10 +162,15 @@ top-final:
 # from its result, in place of top-final. The stage fails without the database and
 # constraints that it writes. It is not yet part of top-back, since it has not yet run on a
 # routed top.
+# Buffer removal is left out of the setup repair: on top run 33 it stopped with a segmentation
+# fault in rsz::Resizer::stitchTrees, reached from UnbufferMove, after 58 passes.
+TOP_ECO_HOLD ?= 1
+
 top-eco:
 	test -f $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
 	ECO_SOURCES="$(TOP_ROOT)/flow/clb_fabric/pre_final.tcl $(TOP_ROOT)/flow/clb_fabric/adopt.tcl" ECO_UNCASE_PORTS=test_mode=0 \
+	  ECO_SETUP_ARGS=-skip_buffer_removal ECO_HOLD=$(TOP_ECO_HOLD) \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_4_eco.odb
 	test -f $(TOP_RESULTS)/5_4_eco.sdc

@@ -6,6 +6,7 @@
 #   ECO_HOLD=1          repair hold as well as setup, slew and capacitance (default 0)
 #   ECO_HOLD_MARGIN=ps  hold margin of that repair (default the flow's HOLD_SLACK_MARGIN)
 #   ECO_ROUTE_ITER=N    detailed routing passes after the repair (default 10)
+#   ECO_SETUP_ARGS      further options of the timing repair
 #   ECO_SLEW_MARGIN=%   slew and capacitance margin of the design repair (default 10)
 #   ECO_UNCASE_PORTS    port=value items whose case analysis is lifted for design repair
 #   ECO_SWAP_ONLY=1     setup repair by threshold-voltage swaps alone, which keep every cell's
@@ -153,10 +154,11 @@ remove_fillers
 global_route -start_incremental
 set design_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 # the flow's margins, in ps as the constraints count
+set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
 if {$hold} {
-  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -verbose
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -verbose {*}$setup_args
 } else {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose {*}$setup_args
 }
 
 # Design repair estimates wires and, on a routed database, reads none (EST-0027), so it
