@@ -79,9 +79,40 @@ proc near_edge {rect} {
 }
 
 set pin_nets {}
+set pin_boxes {}
 dict for {layer_name entries} $windows {
-  foreach entry $entries { dict set pin_nets $layer_name [[lindex $entry 1] getNet] 1 }
+  foreach entry $entries {
+    set bterm [lindex $entry 1]
+    dict set pin_nets $layer_name [$bterm getNet] 1
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer_name} continue
+        dict lappend pin_boxes [list $layer_name [$bterm getNet]] [list [lindex $entry 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
 }
+
+# The pin nets' own wiring inside a window is covered too, since a top net that uses the window
+# would meet it: on top run 33 the top climbed to M7 through the window of frm_rdata[67], and
+# its M5 met that net's stub two tracks beside the pin (shorts in sign-off run clb_fabric_3).
+# Along the pin's own track the cover starts one spacing past the pin, so that a top wire ending
+# on the pin keeps its spacing.
+proc own_part {rect pins spacing} {
+  lassign $rect x0 y0 x1 y1
+  foreach pin $pins {
+    lassign $pin side px0 py0 px1 py1
+    switch $side {
+      S { if {$x0 < $px1 && $px0 < $x1} { set y0 [expr {max($y0, $py1 + $spacing)}] } }
+      N { if {$x0 < $px1 && $px0 < $x1} { set y1 [expr {min($y1, $py0 - $spacing)}] } }
+      W { if {$y0 < $py1 && $py0 < $y1} { set x0 [expr {max($x0, $px1 + $spacing)}] } }
+      E { if {$y0 < $py1 && $py0 < $y1} { set x1 [expr {min($x1, $px0 - $spacing)}] } }
+    }
+  }
+  if {$x0 >= $x1 || $y0 >= $y1} { return {} }
+  list $x0 $y0 $x1 $y1
+}
+set window_cover {}
 set foreign 0
 set checked 0
 foreach net [$block getNets] {
@@ -119,8 +150,17 @@ foreach net [$block getNets] {
     lassign $item layer_name rect
     if {![dict exists $windows $layer_name]} continue
     incr checked
-    if {[dict exists $pin_nets $layer_name $net]} continue
     set spacing [[$tech findLayer $layer_name] getSpacing 1000000 1000000]
+    if {[dict exists $pin_nets $layer_name $net]} {
+      set inside 0
+      foreach entry [dict get $windows $layer_name] {
+        if {[overlaps [bloat [lindex $entry 2] $spacing] $rect]} { set inside 1; break }
+      }
+      if {!$inside} continue
+      set part [own_part $rect [dict get $pin_boxes [list $layer_name $net]] $spacing]
+      if {$part ne ""} { dict lappend window_cover $layer_name $part }
+      continue
+    }
     foreach entry [dict get $windows $layer_name] {
       lassign $entry side bterm window
       if {[overlaps [bloat $window $spacing] $rect]} {
@@ -180,8 +220,12 @@ proc cover {layer_windows x1 y1} {
 
 set obstructions {}
 foreach layer_name [dict keys $windows] {
-  dict set obstructions $layer_name [cover [dict get $windows $layer_name] $die_x1 $die_y1]
+  set rects [cover [dict get $windows $layer_name] $die_x1 $die_y1]
+  if {[dict exists $window_cover $layer_name]} { lappend rects {*}[lsort -unique [dict get $window_cover $layer_name]] }
+  dict set obstructions $layer_name $rects
 }
+set covered [lmap layer_name [lsort [dict keys $window_cover]] { format "%s %d" $layer_name [llength [lsort -unique [dict get $window_cover $layer_name]]] }]
+utl::info FLW 909 "Pin nets' own wiring covered inside the windows: [expr {[llength $covered] ? [join $covered {, }] : "none"}]."
 
 set dbu [$block getDbUnitsPerMicron]
 set bottom $die_y0
