@@ -142,3 +142,7 @@ loop_timing_14,clb_tile,f192570,check-loops,5.4,0.0,23.9,,,,,make check-loops on
 equiv_tile_9,clb_tile,4f11da6,equivalence,,,,,,,,make check-equiv-tile on tile_eco_loops_2's final netlist: EQUIV PASS 4091 of 4091 compare points proved equal
 clb_tile_10,clb_tile,4f11da6,signoff,7.4,0.0,5.9,,,,,signoff run signoff/clb_tile.toml --record on tile_route_8 with tile_eco_6 and tile_eco_loops_2: SIGNOFF OPEN; 25 pass; equiv (96 outputs) and constrained (1094 and 1092 cut arcs) open on their tool rows; utilisation 55.9%; power 6.86 mW; IR 0.322%; skew 32.5 ps; latency 214.9 ps; port skew 21.7 ps
 loop_hops_5,clb_tile,0fab5ed,hop table,,,,,,,,make loop-hops on tile_eco_loops_2's final netlist and SPEF: 5782 hop pairs; worst at SS bypass to bypass 995.3 ps, bypass to carry 930.0, carry to bypass 323.6, carry to carry 198.5; register to register through one bypass 1772.7 to 2137.0 ps and one carry 1187.5 to 1354.1 ps (none within 1176 ps)
+top_route_33,clb_fabric,7565d7b,detailed route,,,,58,0,,,make top-route (TOP_WORK=build/top33; copy of top run 31 through its global route stage) at 12 threads: the database's overflow 58 within TOP_ROUTE_OVERFLOW_LIMIT 60; 20 passes in 2 h 05 min (28643 6143 4908 634 378 291 162 116 109 107 64 17 5 4 4 2 2 1 1 0 violations); wire length 1011623 um; 657838 vias; the first passes' violations lay mostly in the tx box (x 0 to 10 um and y 210 to 220 um)
+top_final_33,clb_fabric,7565d7b,final,-84.4,-519.9,-16.8,,,,153468,make top-final on top_route_33 with the late cells' supply pins connected and 1360 nets named after an instance renamed: setup -84.4 ps (SS; tile 6's clock pin branch to u_frame_bus.read_data[24]) and hold -16.8 ps (FF; u_stream_tx entries) with the flow's extraction; 1179 pins over the slew limit and 4 over the capacitance limit; before the renames the same database read -130.3 and -43.5 ps since those nets' parasitics were not read back
+vt_33,clb_fabric,7565d7b,check-vt,,,,,,,276295,make check-vt on top_final_33 and the tile with the loop swaps: VT PASS; SLVT 17.0% of the fabric (tile 19.7%; top 2.6%)
+clb_fabric_3,clb_fabric,7565d7b,signoff (stopped),-130.3,,-43.5,,,,,signoff run signoff/clb_fabric.toml on top_final_33 before the renames, stopped during drc: rtl structure crossings equiv power ir and one gatesim item ERROR (yosys: 'Cannot add cell clock_branch_1 because a signal with the same name was already created'); grid fails on 44 supply pins of late cells; parasitics fail on 1357 nets (the same names); clocks and routing pass with nothing left under their pending rows; macros passes but for its pending row; lvs 6 shorts (tile_rdata[33] to tile_rdata[67] to tile_rdata[71] and five more) at the tiles' south pins
