@@ -99,6 +99,7 @@ signoff-scripts:
 	$(MAKE) --no-print-directory check-scan-top SCAN_TILE=$(TILE_DONE)/6_final.odb SCAN_TOP=$(TOP_DONE)/6_final.odb
 	$(MAKE) --no-print-directory check-vt check-clocks check-fourstate check-equiv-tile check-loops
 	$(MAKE) --no-print-directory flat-timing-final
+	$(MAKE) --no-print-directory top-ir
 	$(MAKE) --no-print-directory views
 
 # both levels' final netlists flat, each instance with the tile's extracted parasitics
@@ -142,6 +143,7 @@ views:
 	$(call handoff,$(TOP_FINAL)/6_final.spef,clb_fabric/clb_fabric.spef,$(TOP_RUN))
 	$(foreach mode,func shift,$(call handoff,constraints/clb_fabric_$(mode).sdc,clb_fabric/clb_fabric_$(mode).sdc,$(CHECKOUT_RUN)) &&) true
 	$(call handoff,signoff/clb_fabric_sources.toml,clb_fabric/clb_fabric_sources.toml,$(CHECKOUT_RUN))
+	$(call handoff,build/top/ir/ir_report.txt,clb_fabric/ir_report.txt,$(TOP_RUN) (make top-ir))
 	GRID_DB=$(TOP_FINAL)/6_final.odb openroad -no_splash -exit scripts/grid_report.tcl \
 	  > $(HANDOFF)/clb_fabric/grid.txt
 	printf '%s\t%s\t%s\n' clb_fabric/grid.txt '$(TOP_FINAL)/6_final.odb (scripts/grid_report.tcl)' '$(TOP_RUN)' >> $(HANDOFF_SOURCES)

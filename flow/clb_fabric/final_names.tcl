@@ -1,5 +1,19 @@
 # supply pins of the cells added after the floorplan (trunk, balance and repair buffers)
+# global_connect passes over do-not-touch cells, which left the clock trunk's 22 buffers
+# without supply nets (run clb_fabric_4), so the flag is cleared first: nothing after this
+# stage resizes or moves them.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+  }
+}
+if {$unconnected} { error "fabric: $unconnected supply pins left without a net" }
 
 # A net that shares its name with an instance makes the written netlist illegal, since
 # Verilog gives both one name space: sign-off's power check stopped reading it at
