@@ -146,3 +146,4 @@ top_route_33,clb_fabric,7565d7b,detailed route,,,,58,0,,,make top-route (TOP_WOR
 top_final_33,clb_fabric,7565d7b,final,-84.4,-519.9,-16.8,,,,153468,make top-final on top_route_33 with the late cells' supply pins connected and 1360 nets named after an instance renamed: setup -84.4 ps (SS; tile 6's clock pin branch to u_frame_bus.read_data[24]) and hold -16.8 ps (FF; u_stream_tx entries) with the flow's extraction; 1179 pins over the slew limit and 4 over the capacitance limit; before the renames the same database read -130.3 and -43.5 ps since those nets' parasitics were not read back
 vt_33,clb_fabric,7565d7b,check-vt,,,,,,,276295,make check-vt on top_final_33 and the tile with the loop swaps: VT PASS; SLVT 17.0% of the fabric (tile 19.7%; top 2.6%)
 clb_fabric_3,clb_fabric,7565d7b,signoff (stopped),-130.3,,-43.5,,,,,signoff run signoff/clb_fabric.toml on top_final_33 before the renames, stopped during drc: rtl structure crossings equiv power ir and one gatesim item ERROR (yosys: 'Cannot add cell clock_branch_1 because a signal with the same name was already created'); grid fails on 44 supply pins of late cells; parasitics fail on 1357 nets (the same names); clocks and routing pass with nothing left under their pending rows; macros passes but for its pending row; lvs 6 shorts (tile_rdata[33] to tile_rdata[67] to tile_rdata[71] and five more) at the tiles' south pins
+top_ir_33,clb_fabric,025dc39,IR (final),,,,,,,,make top-ir on top_final_33 (6_final.odb with its SPEF) and the tile with the loop swaps at the fabric bench's accumulate window (4071.3 ns): top cells 30.270 mW and tiles 42.824 mW (4.728 to 5.564 mW each); top grid VDD 1.312% and VSS 1.403% at peak; worst instance u_tile_3 0.608% on the top grid and 0.930% with the tile's own 0.322% at peak (1.162% at 1.25 times peak)
