@@ -261,6 +261,9 @@ top_ir_22       top run 22, final             default; tiles 7.41 mW      grid V
 top_ir_31       top run 31, global route      fabric bench workload;      grid VSS 1.188%, VDD
                                               tiles 4.726 to 5.562 mW     1.111%; u_tile_3
                                                                           0.918% with its own
+top_ir_33       top run 33, final             fabric bench workload;      grid VSS 1.403%, VDD
+                                              tiles 4.728 to 5.564 mW     1.312%; u_tile_3
+                                                                          0.930% with its own
 clb_fabric_2    top run 22, final             fabric bench workload;      VSS 1.091%, VDD
                                               tiles 7.375 mW              0.948%; ir passes
 clb_tile_6      tile_route_6 with the swaps   tile bench workload         VSS 0.287%, VDD
@@ -270,15 +273,14 @@ clb_tile_6      tile_route_6 with the swaps   tile bench workload         VSS 0.
 Open items
 ----------
 
-- The per-instance figures at the workload's activity come only from run top_ir_31, on a
-  global-routed top with estimated parasitics. The final top has not been analysed this way.
-  In that run the grid solver's total power was 56.8 mW against 69.1 mW for the top's cells
-  and the tiles together, and the difference has not been explained.
+- The final top of run 33 (top_ir_33, routed with its SPEF) gives the worst instance
+  u_tile_3 with 0.930% at peak and 1.162% at 1.25 times peak, the top's cells drawing
+  30.270 mW and the tiles 42.824 mW. In run top_ir_31 the grid solver's total power was
+  56.8 mW against 69.1 mW for the top's cells and the tiles together, and the difference has
+  not been explained.
 - No analysis covers both levels at once. The instance figures add the tile's drop with
   ideal pins to the top grid's drop with each tile as a fixed load.
-- The top's figures come from the layout of top run 22, in which sign-off found 2,144
-  routing violations and 63 LVS shorts, VDD to VSS among them (clb_fabric_2). The current
-  top (top_place_10 and top run 24) has not been routed to completion, and its grid has not
-  been analysed.
+- Top run 33 routed with no violation, but sign-off traced six signal shorts at the
+  tiles' south pins in its GDS (clb_fabric_3), none of them on a supply net.
 - Only the static drop has been analysed. Dynamic drop and the current density of straps
   and vias have not been checked.
