@@ -147,3 +147,8 @@ top_final_33,clb_fabric,7565d7b,final,-84.4,-519.9,-16.8,,,,153468,make top-fina
 vt_33,clb_fabric,7565d7b,check-vt,,,,,,,276295,make check-vt on top_final_33 and the tile with the loop swaps: VT PASS; SLVT 17.0% of the fabric (tile 19.7%; top 2.6%)
 clb_fabric_3,clb_fabric,7565d7b,signoff (stopped),-130.3,,-43.5,,,,,signoff run signoff/clb_fabric.toml on top_final_33 before the renames, stopped during drc: rtl structure crossings equiv power ir and one gatesim item ERROR (yosys: 'Cannot add cell clock_branch_1 because a signal with the same name was already created'); grid fails on 44 supply pins of late cells; parasitics fail on 1357 nets (the same names); clocks and routing pass with nothing left under their pending rows; macros passes but for its pending row; lvs 6 shorts (tile_rdata[33] to tile_rdata[67] to tile_rdata[71] and five more) at the tiles' south pins
 top_ir_33,clb_fabric,025dc39,IR (final),,,,,,,,make top-ir on top_final_33 (6_final.odb with its SPEF) and the tile with the loop swaps at the fabric bench's accumulate window (4071.3 ns): top cells 30.270 mW and tiles 42.824 mW (4.728 to 5.564 mW each); top grid VDD 1.312% and VSS 1.403% at peak; worst instance u_tile_3 0.608% on the top grid and 0.930% with the tile's own 0.322% at peak (1.162% at 1.25 times peak)
+top_eco_33,clb_fabric,d110be5,ECO (stopped),5.9,0.0,5.0,,,,,make top-eco (TOP_WORK=build/top33e) on top_route_33 with hold repair and buffer removal left out: routed before repair -84.4 ps setup and -16.8 ps hold with the flow's extraction; in the session setup +5.9 ps (30 cells resized) and hold +5.0 ps (262 endpoints); slew rounds 1160 to 244 pins (240 drivers upsized); 232 cells added and 1346 wires removed; detailed routing stopped in its first pass with DRT-1231 (u_switch_5.u_frames.g_frame[42].g_held.data[68]$_DFF_P_/D has no access point). An earlier try stopped in the setup repair with a segmentation fault in UnbufferMove (rsz::Resizer::stitchTrees)
+flat_final_33,clb_fabric,d110be5,flat timing,32.6,,-99.5,,,,,make flat-timing-final on top run 33's final netlist (with the renames) and the tile with the loop swaps, each with its SPEF: func SS setup +32.6 ps and hold -99.5 ps, FF setup +357.3 and hold -58.4 ps; shift (run on its own since the target stops after func) SS setup +511.2 and hold -82.1 ps, FF hold -44.5 ps; the worst slacks are of the whole flat design, and the five worst paths through the tile pins at each corner are met, so where the hold misses lie was not traced
+top_ir_33g,clb_fabric,d110be5,IR (final),,,,,,,,make top-ir on top run 33's final database with the renames and supply connections: the same figures as top_ir_33 (worst u_tile_3 0.930% at peak and 1.162% at 1.25 times peak)
+scan_33,clb_fabric,d110be5,check-scan-top,,,,,,,,make check-scan-top on top_final_33 and the tile with the loop swaps: SCAN PASS
+views_33,both,d110be5,hand-off,,,,,,,,make views with TILE_RUN clb_tile_10 and TOP_RUN clb_fabric_5 (top run 33): VIEWS PASS 19 files listed in build/handoff/MANIFEST.txt with their sources (GDS netlist SPEF of both levels; tile abstract and Liberty at SS TT FF; SDC of each mode; hop table; grid descriptions; the IR report)
