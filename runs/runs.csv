@@ -152,3 +152,5 @@ flat_final_33,clb_fabric,d110be5,flat timing,32.6,,-99.5,,,,,make flat-timing-fi
 top_ir_33g,clb_fabric,d110be5,IR (final),,,,,,,,make top-ir on top run 33's final database with the renames and supply connections: the same figures as top_ir_33 (worst u_tile_3 0.930% at peak and 1.162% at 1.25 times peak)
 scan_33,clb_fabric,d110be5,check-scan-top,,,,,,,,make check-scan-top on top_final_33 and the tile with the loop swaps: SCAN PASS
 views_33,both,d110be5,hand-off,,,,,,,,make views with TILE_RUN clb_tile_10 and TOP_RUN clb_fabric_5 (top run 33): VIEWS PASS 19 files listed in build/handoff/MANIFEST.txt with their sources (GDS netlist SPEF of both levels; tile abstract and Liberty at SS TT FF; SDC of each mode; hop table; grid descriptions; the IR report)
+clb_fabric_4,clb_fabric,288f15c,signoff (stopped),-84.4,,-16.8,,,,,signoff run signoff/clb_fabric.toml on top_final_33 with the renames: the netlist reads; grid fails and ir stops on the 22 trunk buffers without supply nets (global_connect passes over do-not-touch cells); slack electrical and lvs (6 shorts) open; clocks pass with nothing under their pending row; stopped before drc to sign off the fixed database
+clb_fabric_5,clb_fabric,288f15c,signoff,-84.4,-519.9,-16.8,58,2,,,signoff run signoff/clb_fabric.toml --record on top run 33's final database with the renames and supply connections (build/top33g): SIGNOFF OPEN; 24 pass (grid ir power gatesim clocks routing macros parasitics constrained equiv crossings mutants bench rtl among them); open: slack (setup -84.4 ps SS on 15 endpoints; hold -16.8 SS and -8.8 FF), electrical (1179 slew and 4 capacitance pins at SS), lvs (6 shorts at the tiles' south pins), drc (M5.S.2 at 2 markers at u_tile_2's south edge; 184 of 920 windows), levels (tile OPEN)

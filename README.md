@@ -14,18 +14,19 @@ The routed top with its eight tiles (run 33, M7 in pink over the tiles, M6 in th
 channels) is in runs/clb_fabric_routed.png.
 
 The design is **not signed off**. The top was routed again from the floorplan (top run 33)
-and signed off as run clb_fabric_4 (SIGNOFF FAIL): timing misses at the top, slew misses, six
-shorts at the tiles' south pins and one grid item remain. Since the last landing:
+and signed off as run clb_fabric_5 (SIGNOFF OPEN, recorded): 24 checks pass, and slack, slew,
+six shorts and two DRC markers at the tiles' south pins, and the tile's level stay open, each
+with its row in `signoff/pending`. Since the last landing:
 
 - The top's detailed routing starts from top run 31's global route, whose database holds 58
   overflow in the channel beside the tx box (`make top-route` now reads the overflow from the
   database and takes up to 60). A full route of the repaired netlist cleared more of it (16 to
   33) but moved the clock trunk's nets and lost the clock balance (-19 to -89 ps of hold,
   top_route_32p1 to 32p3). Detailed routing took 20 passes to no violation (top_route_33).
-- Sign-off of top run 33 passes clocks, routing, macros, constrained, equiv, crossings,
-  parasitics, bench and rtl. It misses setup by 84.4 ps at SS on 15 endpoints (tile 0's read
+- Sign-off of top run 33 passes clocks, routing, grid, ir, power, gatesim, macros,
+  constrained, equiv, crossings, parasitics, mutants, bench and rtl. It misses setup by 84.4 ps at SS on 15 endpoints (tile 0's read
   data into the frame bus) and hold by up to 16.8 ps on 10 to 27 endpoints, and 1,179 pins
-  are over the slew limit at SS (clb_fabric_4). The ECO on the routed top repaired setup and
+  are over the slew limit at SS (clb_fabric_5). The ECO on the routed top repaired setup and
   hold in its own session (+5.9 and +5.0 ps) but its detailed routing stopped with DRT-1231
   (a pin without access point), so it has no result yet.
 - The final stage now connects the supply pins of the cells added late and renames 1,360 nets
@@ -50,13 +51,13 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +7.4 ps (SS), hold +5.9 ps (FF), both modes, after 7 and 27 threshold-voltage swaps on the routed tile | signoff clb_tile_10 |
 | Tile clock tree | skew and latency reported | skew 32.5 ps, latency 214.9 ps (SS), port skew 21.7 ps | signoff clb_tile_10 |
-| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | routed top of run 33: sign-off's clocks check passes | signoff clb_fabric_4 (runs/top_route.rst) |
+| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | routed top of run 33: sign-off's clocks check passes | signoff clb_fabric_5 (runs/top_route.rst) |
 | Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +7.3 ps, hold +4.9 ps after the stage's repair on global-route parasitics, 2,174 hold buffers after the tree and 253 at global route (tile_route_8's views) | top_route_31 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup +32.6 ps and hold -99.5 ps (SS), hold -58.4 ps (FF); shift: hold -82.1 ps (SS), -44.5 ps (FF); worst of the whole flat design, the worst paths through the tile pins are met (open) | `make flat-timing-final` (flat_final_33) |
-| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -84.4 ps (SS, 15 endpoints, tile 0's read data into the frame bus), hold -16.8 ps (SS) and -8.8 ps (FF, 27 endpoints) (open); the ECO met both in its session but did not finish routing (top_eco_33) | signoff clb_fabric_4 |
-| Top routing | no overflow, then GDS | global route 58 overflow after the stage's repair (first route 25), detailed route 0 violations after 20 passes; sign-off's routing check passes, LVS traces 6 shorts at the tiles' south pins (open) | top_route_31, top_route_33, signoff clb_fabric_4 |
+| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -84.4 ps (SS, 15 endpoints, tile 0's read data into the frame bus), hold -16.8 ps (SS) and -8.8 ps (FF, 27 endpoints) (open); the ECO met both in its session but did not finish routing (top_eco_33) | signoff clb_fabric_5 |
+| Top routing | no overflow, then GDS | global route 58 overflow after the stage's repair (first route 25), detailed route 0 violations after 20 passes; sign-off's routing check passes, LVS traces 6 shorts at the tiles' south pins (open) | top_route_31, top_route_33, signoff clb_fabric_5 |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
@@ -69,7 +70,7 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup +5.4 ps at SS in func through 1,060 cut arcs, FF and shift met, after 27 swaps chosen with the loops opened | `make check-loops` (loop_timing_14; loop_timing_12: -49.3 ps) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in (the latter fails); top FAIL (run 22) | signoff clb_tile_9, clb_fabric_2 |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in, both passing; top OPEN: 24 checks pass, drc (2 markers), lvs (6 shorts), slack, electrical and levels open | signoff clb_tile_10, clb_fabric_5 |
 
 ## Layout of the repository
 
