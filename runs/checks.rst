@@ -242,3 +242,38 @@ on the tile's placed database. The IR figures come from ``scripts/ir_report.tcl`
 from the tile's sign-off run clb_tile_2. An early sign-off run on the same database
 (``--early``) passed constrained, exceptions, sdc and placement. The flat timing used the top's netlist and
 placement estimate written from the same database (``flat_views.tcl``).
+
+Checks on the routed top of run 33
+----------------------------------
+
+=======================  ====================================================================
+Check                    Result
+=======================  ====================================================================
+check-loops              LOOPS PASS on the tile with the loop swaps: +5.4 ps at SS in func
+                         through 1,060 cut arcs, FF and shift met (loop_timing_14)
+check-equiv-tile         EQUIV PASS, 4,091 of 4,091 compare points (equiv_tile_9)
+check-scan-top           SCAN PASS on top run 33's final database (scan_33)
+check-vt                 tile 19.7%, top 2.6%, fabric 17.0% of 276,295 cells, VT PASS (vt_33)
+flat-timing-final        func SS setup +32.6 ps, hold -99.5 ps; FF hold -58.4 ps; shift SS
+                         hold -82.1 ps, FF -44.5 ps (flat_final_33, open)
+top-ir                   worst instance u_tile_3, 0.930% at peak and 1.162% at 1.25 times
+                         peak with its own drop (top_ir_33)
+views                    VIEWS PASS, 19 files (views_33)
+=======================  ====================================================================
+
+The checks added with this top were each seen to fail on a bad input:
+
+- ``scripts/grt_overflow.py`` stopped ``make top-route`` on top run 31's global route with a
+  limit of 0 ("58 left against a limit of 0").
+- The supply check of ``final_names.tcl`` failed on run 33's first final database, with
+  ``global_connect`` run without clearing the do-not-touch flag ("44 supply pins left without
+  a net").
+- ``make top-ir`` failed with a scope that is not in the dump and with a workload run that
+  never reaches the accumulate window, so that no dump is written.
+- The loop-cut check of ``loop_swaps.tcl`` failed on the final tile with its breakpoints
+  closed ("the timer still cuts 3549 arcs as loops").
+
+``make flat-timing-final`` stops after func when func fails, so shift was run on its own with
+the same settings. Its worst slacks are those of the whole flat design, and the five worst
+paths through the tile pins at each corner are met, so the hold misses lie elsewhere, and
+they have not been traced.
