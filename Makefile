@@ -105,13 +105,13 @@ signoff-scripts:
 # both levels' final netlists flat, each instance with the tile's extracted parasitics
 flat-timing-final:
 	mkdir -p build/top/flat
-	for mode in func shift; do \
+	status=0; for mode in func shift; do \
 	  FLAT_MODE=$$mode FLAT_CLOCK_TREE_BUILT=1 \
 	  FLAT_TOP_NETLIST=$(TOP_DONE)/6_final.v FLAT_TOP_SPEF=$(TOP_DONE)/6_final.spef \
 	  FLAT_TILE_NETLIST=$(TILE_DONE)/6_final.v FLAT_TILE_SPEF=$(TILE_DONE)/6_final.spef \
 	  FLAT_REPORT=build/top/flat/flat_timing_final_$$mode.txt \
-	  sta -no_splash -threads 8 -exit scripts/flat_timing.tcl || exit 1; \
-	done
+	  sta -no_splash -threads 8 -exit scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
 
 # hand-off views of both levels, from the final databases
 # Each file is listed with its source and the run that made it (TILE_RUN and TOP_RUN name the

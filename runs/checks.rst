@@ -273,7 +273,7 @@ The checks added with this top were each seen to fail on a bad input:
 - The loop-cut check of ``loop_swaps.tcl`` failed on the final tile with its breakpoints
   closed ("the timer still cuts 3549 arcs as loops").
 
-``make flat-timing-final`` stops after func when func fails, so shift was run on its own with
-the same settings. Its worst slacks are those of the whole flat design, and the five worst
+``make flat-timing-final`` stopped after func when func failed, so shift was run on its own
+with the same settings; the target now runs both modes and fails at the end. Its worst slacks are those of the whole flat design, and the five worst
 paths through the tile pins at each corner are met, so the hold misses lie elsewhere, and
 they have not been traced.
