@@ -139,14 +139,10 @@ top-grt:
 	$(TOP_MAKE) do-5_1_grt
 
 # Detailed routing starts only from a global route whose overflow, read from the database
-# after the stage's repair, is within TOP_ROUTE_OVERFLOW_LIMIT. The limit is 60, not 0: top
-# run 31's global route stage left 58 (M4 23, M5 21, M6 8, M2 4, M7 2), most of it in the
-# channel between tile rows 1 and 2 beside the tx box, whose horizontal layers are full from
-# x = 51.9 to 58.7 um. A full route of the repaired netlist left 16 to 26 but moved the clock
-# nets' routes, and setup fell to -7.1 to -70.9 ps and hold to -19.2 to -31.9 ps
-# (top_route_32p). Detailed routing starts from run 31's routes, and the violations that it
-# leaves are counted by sign-off's drc.
-TOP_ROUTE_OVERFLOW_LIMIT ?= 60
+# after the stage's repair, is within TOP_ROUTE_OVERFLOW_LIMIT (0). Top run 33 was routed from
+# run 31's global route with a limit of 60 for its 58 overflow (top_route_33), before the
+# layer reduction of 0.15 (fastroute.tcl) removed it (top_route_34p).
+TOP_ROUTE_OVERFLOW_LIMIT ?= 0
 
 top-route:
 	test -f $(TOP_RESULTS)/5_1_grt.odb

@@ -154,3 +154,4 @@ scan_33,clb_fabric,d110be5,check-scan-top,,,,,,,,make check-scan-top on top_fina
 views_33,both,d110be5,hand-off,,,,,,,,make views with TILE_RUN clb_tile_10 and TOP_RUN clb_fabric_5 (top run 33): VIEWS PASS 19 files listed in build/handoff/MANIFEST.txt with their sources (GDS netlist SPEF of both levels; tile abstract and Liberty at SS TT FF; SDC of each mode; hop table; grid descriptions; the IR report)
 clb_fabric_4,clb_fabric,288f15c,signoff (stopped),-84.4,,-16.8,,,,,signoff run signoff/clb_fabric.toml on top_final_33 with the renames: the netlist reads; grid fails and ir stops on the 22 trunk buffers without supply nets (global_connect passes over do-not-touch cells); slack electrical and lvs (6 shorts) open; clocks pass with nothing under their pending row; stopped before drc to sign off the fixed database
 clb_fabric_5,clb_fabric,288f15c,signoff,-84.4,-519.9,-16.8,58,2,,,signoff run signoff/clb_fabric.toml --record on top run 33's final database with the renames and supply connections (build/top33g): SIGNOFF OPEN; 24 pass (grid ir power gatesim clocks routing macros parasitics constrained equiv crossings mutants bench rtl among them); open: slack (setup -84.4 ps SS on 15 endpoints; hold -16.8 SS and -8.8 FF), electrical (1179 slew and 4 capacitance pins at SS), lvs (6 shorts at the tiles' south pins), drc (M5.S.2 at 2 markers at u_tile_2's south edge; 184 of 920 windows), levels (tile OPEN)
+top_route_34p,clb_fabric,e63427a,global route (probe),8.4,0.0,2.3,0,,,,make top-grt (TOP_WORK=build/top34p) from top run 31's tree with every layer but M6 reduced by 0.15 (TOP_GRT_ADJUSTMENT in the environment): first route 0 overflow; balance 365 delay cells, leaves 595.1 to 654.7 ps and tiles with their view 611.3 to 630.2 ps; repair 77 buffers (design), 4 setup endpoints, 241 hold endpoints; after the stage setup +8.4 ps and hold +2.3 ps with 0 overflow in the database (scripts/grt_overflow.py); 0.15 made the default

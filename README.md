@@ -39,6 +39,10 @@ with its row in `signoff/pending`. Since the last landing:
   SS (loop_timing_14). Its sign-off (clb_tile_10, recorded) passes 25 checks and keeps only
   equiv and constrained open on their 'tool:' rows, with `make check-equiv-tile` and `make
   check-loops` standing in and passing.
+- With every routing layer but M6 reduced by 0.15 in place of 0.25, the global route stage
+  on run 31's tree ends with no overflow, setup +8.4 ps and hold +2.3 ps (top_route_34p). This
+  is now the flow's setting, and `make top-route` again starts only from no overflow. The top
+  has not been routed with it yet.
 - `make top-ir` takes the fabric bench's accumulate window: on the final top the worst instance
   is u_tile_3 with 0.930% at peak and 1.162% at 1.25 times peak (top_ir_33).
 
