@@ -88,7 +88,8 @@ tile-signoff-ci:
 	signoff run signoff/clb_tile.toml --only $(TILE_CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/clb_tile_ci
 
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-back
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-grt TOP_THREADS=8
+	$(MAKE) --no-print-directory top-route top-eco top-gds TOP_THREADS=12
 	signoff run signoff/clb_fabric.toml -j 8 --out $(SIGNOFF_OUT)/clb_fabric
 
 TILE_DONE := build/tile/results/asap7/clb_tile/base
@@ -105,13 +106,13 @@ signoff-scripts:
 # both levels' final netlists flat, each instance with the tile's extracted parasitics
 flat-timing-final:
 	mkdir -p build/top/flat
-	status=0; for mode in func shift; do \
-	  FLAT_MODE=$$mode FLAT_CLOCK_TREE_BUILT=1 \
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCK_TREE_BUILT=1 \
 	  FLAT_TOP_NETLIST=$(TOP_DONE)/6_final.v FLAT_TOP_SPEF=$(TOP_DONE)/6_final.spef \
 	  FLAT_TILE_NETLIST=$(TILE_DONE)/6_final.v FLAT_TILE_SPEF=$(TILE_DONE)/6_final.spef \
-	  FLAT_REPORT=build/top/flat/flat_timing_final_$$mode.txt \
+	  FLAT_REPORT=build/top/flat/flat_timing_final_$${mode}_$$corner.txt \
 	  sta -no_splash -threads 8 -exit scripts/flat_timing.tcl || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 # hand-off views of both levels, from the final databases
 # Each file is listed with its source and the run that made it (TILE_RUN and TOP_RUN name the
@@ -138,6 +139,7 @@ views:
 	$(foreach mode,func shift,$(call handoff,constraints/clb_tile_$(mode).sdc,clb_tile/clb_tile_$(mode).sdc,$(CHECKOUT_RUN)) &&) true
 	$(MAKE) --no-print-directory loop-hops HOPS_WORK=$(CURDIR)/build/handoff_hops LOOPS_RESULTS=$(CURDIR)/$(TILE_FINAL)
 	$(call handoff,build/handoff_hops/hops.csv,clb_tile/clb_tile_hops.csv,$(TILE_RUN) (make loop-hops))
+	$(call handoff,build/handoff_hops/segments.csv,clb_tile/clb_tile_breakpoints.csv,$(TILE_RUN) (make loop-hops))
 	$(call handoff,$(TOP_FINAL)/6_final.gds,clb_fabric/clb_fabric.gds,$(TOP_RUN))
 	$(call handoff,$(TOP_FINAL)/6_final.v,clb_fabric/clb_fabric.v,$(TOP_RUN))
 	$(call handoff,$(TOP_FINAL)/6_final.spef,clb_fabric/clb_fabric.spef,$(TOP_RUN))

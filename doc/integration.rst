@@ -10,20 +10,113 @@ Clocks and resets
 -----------------
 
 ``fab_clk`` runs at up to 850 MHz and ``pclk`` at up to 200 MHz, with no phase relation.
-Both resets may be asserted asynchronously and in any order, and each must stay low for
-at least 64 ns (13 ``pclk`` and 55 ``fab_clk`` cycles) with both clocks running. After
-``fab_rst_n`` rises, the clear pass takes 49 cycles plus the write latency. Software
-polls IRQ_STATUS.READY before its first fabric-side access. Until then such accesses
-end with PSLVERR.
+Both run at 10 ns while the scan chains shift. Both resets may be asserted asynchronously
+and in any order, and each must stay low for at least 64 ns (13 ``pclk`` and 55
+``fab_clk`` cycles) with both clocks running. After ``fab_rst_n`` rises, the clear pass
+takes 49 cycles plus the write latency. Software polls IRQ_STATUS.READY before its first
+fabric-side access. Until then such accesses end with PSLVERR.
 
-Scan
-----
+Ports and timing budgets
+------------------------
 
-``scan_en`` shifts and ``test_mode`` must be held high through every shift and capture
-cycle, so that no configuration loaded by a pattern forms a loop through the module
-bypasses. In functional operation both are tied low. The fabric has nine chains: chains
-0 to 7 on ``fab_clk`` and chain 8 on ``pclk``. The reset synchroniser flops are not in
-any chain.
+The budgets are the input and output delays of the hand-off constraints, in ps, counted
+from the mean clock arrival at the registers of the level concerned. An input delay is the
+latest arrival after that edge. An output delay is the time taken outside before the next
+edge, so an output must be valid by the period less its delay. Every minimum delay is 0.
+
+Fabric
+~~~~~~
+
+The periods are 1,176 ps on ``fab_clk`` and 5,000 ps on ``pclk`` in func, and 10,000 ps on
+both in shift.
+
+===================================  =======  ============  ============
+Ports                                Clock    func          shift
+===================================  =======  ============  ============
+rx_valid, rx_data, tx_ready          fab_clk  in 530        in 530
+rx_ready, tx_valid, tx_data          fab_clk  out 530       out 530
+apb_* inputs                         pclk     in 2,000      in 2,000
+apb_* outputs, cfg_irq               pclk     out 2,000     out 2,000
+scan_in[0] to scan_in[7]             fab_clk  in 530        in 2,000
+scan_out[0] to scan_out[7]           fab_clk  out 530       out 2,000
+scan_in[8]                           pclk     in 2,000      in 2,000
+scan_out[8]                          pclk     out 2,000     out 2,000
+scan_en, test_mode                            held at 0     held at 1
+===================================  =======  ============  ============
+
+``fab_rst_n`` and ``presetn`` arrive at 0 on their own clocks, and their wires to the reset
+synchronisers are bounded to 1,176 ps with clock latency excluded and no hold check.
+``scan_en`` and ``test_mode`` are held by case analysis and are not timed.
+
+The mean arrival at the top's registers is measured in each timing session by
+``at_mean_arrival`` of the sign-off kit (``/opt/signoff/sdc.tcl``), so the SoC must time
+its side of each port against that arrival and not against the ``fab_clk`` pin. On the
+global routes of top run 31, from which run 33 was detail-routed, the top's clock leaves
+arrived 678.7 to 724.7 ps after the pin at SS (top_route_31). The figure on the routed top
+of run 33 is not given.
+
+The stream pins lie on M4 along the die's west edge. The clocks, resets, test controls,
+scan ports and APB lie on M5 along the south edge.
+
+Tile
+~~~~
+
+The tile has one clock, ``fab_clk``, at 1,176 ps in func and 10,000 ps in shift. The shift
+budgets keep the functional shares of the period.
+
+===================================  ===============  ============
+Ports                                func             shift
+===================================  ===============  ============
+rt_w_in, rt_e_in                     in 117.6 (10%)   in 1,000
+rt_w_out, rt_e_out                   out 764.4 (65%)  out 6,500
+frm_* inputs, rst_n, byp_en          in 470.4 (40%)   in 4,000
+frm_rdata                            out 882.0 (75%)  out 7,500
+carry_in                             in 999.6 (85%)   in 8,500
+carry_out                            out 235.2 (20%)  out 2,000
+scan_in                              in 470.4 (40%)   in 4,000
+scan_out                             out 823.2 (70%)  out 7,000
+scan_en, test_mode                   held at 0        held at 1
+===================================  ===============  ============
+
+Both modes disable the timing breakpoints, whose paths are left to the configuration tool.
+
+Tile clock latency
+~~~~~~~~~~~~~~~~~~
+
+``make tile-views`` writes the tile's Liberty views one corner per session from the routed
+tile with its SPEF and the func constraints, and each session reports the latency from the
+tile's ``fab_clk`` pin to its registers. The figures below, for the rising edge in ps, are
+those of the views in the hand-off, written from the tile of sign-off run clb_tile_10
+(tile_route_8 with the ECO swaps of tile_eco_6 and tile_eco_loops_2).
+
+======  ========  ========  ======  =======================
+Corner  Min       Max       Skew    View clock tree path
+======  ========  ========  ======  =======================
+SS      184.28    257.58    73.31   193.98 to 245.32
+TT      136.13    189.89    53.76   143.30 to 180.85
+FF      109.39    153.67    44.28   115.15 to 146.36
+======  ========  ========  ======  =======================
+
+The report includes the 5% derates, and the view's clock tree path arcs do not. The top's
+clock tree balances each tile's clock pin against the view's insertion, taking the middle
+of the slow view's clock tree path, so the registers of both levels share one mean arrival.
+
+Bumps and supplies
+------------------
+
+The fabric has one supply, ``VDD`` with ground ``VSS`` (0.7 V at TT, 0.63 V at SS). The die
+of top run 33 is 220.32 by 395.28 um. The SoC connects to 45 bumps at a 45 um pitch,
+centred at (45i, 45j) um from the die's south-west corner for i = 0 to 4 and j = 0 to 8,
+with ``VDD`` where i + j is even (23 bumps) and ``VSS`` elsewhere (22 bumps). Each bump
+lands on the M9 band beneath it and takes current only from the straps of its own net. The
+M9 and M8 bands and the M7 straps carry the supply to the top's own grid and onto the M6
+supply pins of every tile.
+
+The drop limit is 3% of the supply per rail at 1.25 times the peak power. On the final top
+of run 33 at the fabric bench workload, the worst instance is ``u_tile_3`` with 0.930% at
+peak and 1.162% at 1.25 times peak (top_ir_33 and top_ir_33g). Only the static drop has
+been analysed. Strap sizes, feed points and the drop budget are given in the Power grid
+chapter.
 
 Power-up
 --------
@@ -113,3 +206,108 @@ The fabric-side stream protocol has a ready latency of 3 cycles in both directio
 consumer must accept every rx beat that arrives up to 3 edges after its ready register
 falls, and a producer must stop presenting tx beats within 3 edges after the tx ready
 source falls.
+
+Scan
+----
+
+Scan uses ``scan_in[0]`` to ``scan_in[8]``, ``scan_out[0]`` to ``scan_out[8]``, ``scan_en``
+and ``test_mode``. ``scan_en`` shifts and ``test_mode`` must be held high through every
+shift and capture cycle, so that no configuration loaded by a pattern forms a loop through
+the module bypasses. In functional operation both are tied low. Chain t (0 to 7) runs on
+``fab_clk`` from ``scan_in[t]`` through top registers near tile t and then through that
+tile's chains 0 to 3 in order to ``scan_out[t]``. Chain 8 holds the ``pclk`` registers.
+The reset synchroniser flops are not in any chain.
+
+The chains are stitched by placement, so their lengths hold for one top run only.
+``make check-scan-top`` traced and shifted them on the final top of run 33 with the tile
+of clb_tile_10 (run scan_33):
+
+=====  =======  =========  ==========  ======  ========
+Chain  Clock    Top flops  Tile flops  Length  Inverted
+=====  =======  =========  ==========  ======  ========
+0      fab_clk  1,267      3,728       4,995   yes
+1      fab_clk  2,812      3,728       6,540   no
+2      fab_clk  2,436      3,728       6,164   no
+3      fab_clk  831        3,728       4,559   yes
+4      fab_clk  398        3,728       4,126   no
+5      fab_clk  391        3,728       4,119   yes
+6      fab_clk  354        3,728       4,082   no
+7      fab_clk  367        3,728       4,095   yes
+8      pclk     134        0           134     no
+=====  =======  =========  ==========  ======  ========
+
+Each of a tile's four chains holds 932 flops and is not inverted. An inverted chain passes
+an odd number of inversions, so its ``scan_out`` carries the complement of each bit shifted
+in.
+
+Hand-off views
+--------------
+
+``make views`` copies the final databases of both levels into ``build/handoff``, the top's
+files in ``clb_fabric/`` and the tile's in ``clb_tile/``, and writes ``MANIFEST.txt`` with
+the size, SHA-256, source and run of every file and the commit of the checkout. The
+hand-off of run views_33 holds 19 files, from the tile of clb_tile_10 and from top run 33
+as signed off in clb_fabric_5.
+
+=========================  ==============================  ==================================
+File                       Content                         Use
+=========================  ==============================  ==================================
+clb_fabric.gds             top layout, tile merged in      merged into the chip's GDS
+clb_fabric.v               top netlist with eight tiles    timing and LVS of the fabric
+clb_fabric.spef            top parasitics                  timing of the top's own nets
+clb_fabric_<mode>.sdc      func and shift constraints      timing of the fabric in each mode
+clb_fabric_sources.toml    bump feed points                drop analysis from the bumps
+ir_report.txt              static drop (top_ir_33g)        check against the drop limit
+grid.txt (each level)      straps and vias by layer        comparison with the chip's grid
+clb_tile.lef               tile abstract, M6 bands open    the top's placement and routing
+clb_tile_<corner>.lib      tile timing at SS, TT and FF    timing the top netlist with the
+                                                           tiles as cells
+clb_tile.gds               tile layout                     checks of the tile on its own
+clb_tile.v, clb_tile.spef  tile netlist and parasitics     flat timing of the fabric
+                                                           (``make flat-timing-final``)
+clb_tile_<mode>.sdc        func and shift constraints      timing of the tile on its own
+clb_tile_hops.csv          hop table                       configuration tool
+clb_tile_breakpoints.csv   breakpoint table                configuration tool
+=========================  ==============================  ==================================
+
+The hand-off holds no abstract or Liberty view of ``clb_fabric`` itself, so the SoC times
+the fabric from its netlist and SPEF with the tile views, or flat, and its abstract has to
+be written from the layout. The constraint files need the sign-off kit's ``sdc.tcl``
+wherever they are read. The tile views were written with ``scan_en`` left free and hold the
+scan paths as well as the functional ones. The tile abstract of
+views_33 does not yet cover the pin nets' own wiring inside the pin windows.
+
+Open items
+----------
+
+The design is not signed off. Sign-off of the top (clb_fabric_5, top run 33) ends open on
+the first four items below and on its tile. The tile's sign-off (clb_tile_10) keeps the last
+two items open as tool limitations, and top run 33 was built with tile_route_8's views
+before the loop swaps.
+
+- Top setup misses by 84.4 ps at SS in func on 15 endpoints, hold by 16.8 ps at SS, 9.2 ps
+  at TT and 8.8 ps at FF, and shift setup by 0.03 ps (clb_fabric_4 and clb_fabric_5), and
+  the ECO that met both in its session (+5.9 and +5.0 ps) stopped in detailed routing with
+  DRT-1231 (top_eco_33).
+- 1,179 pins of the top are over the slew limit at SS (409 at TT, 418 at FF, worst 517 ps)
+  and 4 drivers over the capacitance limit (worst 27.1 fF against 23.0 fF) in clb_fabric_4
+  and clb_fabric_5.
+- LVS finds six signal shorts at the tiles' south pins, none on a supply net, where top
+  wires climbed through a tile's pin window and met the pin net's own wiring (clb_fabric_3
+  to clb_fabric_5), and the abstract that now covers that wiring takes effect when the top
+  is placed and routed again.
+- DRC finds M5.S.2 at 2 markers near (87.95, 205.23) um on the south edge of ``u_tile_2``,
+  from the same pin-window cause, with the deck run on only 184 of the die's 920 windows
+  (clb_fabric_5).
+- Timed flat from both final netlists with their SPEF, the fabric meets setup (+32.6 ps
+  at SS in func, +511.2 ps in shift) but misses hold by 99.5 ps at SS and 58.4 ps at FF in
+  func and by 82.1 ps at SS and 44.5 ps at FF in shift, and where those paths lie has not
+  been traced (flat_final_33).
+- The timer cuts the tile's configurable loops at gate arcs of its own choosing instead of
+  at the disabled breakpoints (1,094 arcs in func and 1,092 in shift in clb_tile_10, 1,084
+  and 1,082 at the early check of clb_tile_6), and ``make check-loops`` stands in after
+  routing and passes with +5.4 ps at SS in func (loop_timing_14), while nothing stands in
+  before routing.
+- Sign-off's equivalence check reports all 96 routing outputs of the tile as different
+  because of where it cuts the loops (clb_tile_10), and ``make check-equiv-tile`` proves
+  4,091 of 4,091 compare points equal (equiv_tile_9).

@@ -35,11 +35,16 @@ top-synth:
 # each stage starts from the database that the previous one saved
 # The floorplan script places the tiles, so the macro placer's stage is only a copy.
 # The floorplan starts from the constraints as they are now, not as synthesis copied them.
+# The floorplan sets the global router's layers for the placer's routability estimate too. It
+# keeps the reduction of 0.25 with which top runs 31 and 34p were placed; the global route
+# stage and the ECO reduce by 0.15 (fastroute.tcl).
+TOP_PLACE_ADJUSTMENT ?= 0.25
+
 top-floorplan:
 	test -f $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/clb_fabric_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_MAKE) do-1_synth
-	$(TOP_MAKE) do-2_1_floorplan
+	TOP_GRT_ADJUSTMENT=$(TOP_PLACE_ADJUSTMENT) $(TOP_MAKE) do-2_1_floorplan
 	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
 	$(TOP_MAKE) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
@@ -78,11 +83,11 @@ top-flat-timing:
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/clb_fabric/flat_views.tcl
 	FLOW_HOME=$(FLOW_HOME) FLAT_DB=$(TILE_PLACED) FLAT_STEM=$(TOP_FLAT)/clb_tile \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/clb_fabric/flat_views.tcl
-	status=0; for mode in func shift; do \
-	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(TOP_FLAT)/clb_fabric.v FLAT_TILE_NETLIST=$(TOP_FLAT)/clb_tile.v \
-	  FLAT_TOP_SPEF=$(TOP_FLAT)/clb_fabric.spef FLAT_TILE_SPEF=$(TOP_FLAT)/clb_tile.spef FLAT_REPORT=$(TOP_FLAT)/flat_timing_$$mode.txt \
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP_FLAT)/clb_fabric.v FLAT_TILE_NETLIST=$(TOP_FLAT)/clb_tile.v \
+	  FLAT_TOP_SPEF=$(TOP_FLAT)/clb_fabric.spef FLAT_TILE_SPEF=$(TOP_FLAT)/clb_tile.spef FLAT_REPORT=$(TOP_FLAT)/flat_timing_$${mode}_$$corner.txt \
 	  sta -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/scripts/flat_timing.tcl || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 # static drop from the routed database, with the workload's activity and the tiles' power
 # The fabric bench dumps the accumulate window of its workload run (run_start_ns to
@@ -162,11 +167,18 @@ top-final:
 # fault in rsz::Resizer::stitchTrees, reached from UnbufferMove, after 58 passes.
 TOP_ECO_HOLD ?= 1
 
+# Design repair in the ECO works on placement estimates, which read the long routed nets of
+# the top short: with a margin of 10% it left 1,160 pins over the slew limit, 771 of them scan
+# enable pins at up to 1.36 times the limit (top_eco_33). A margin of 30% covers that ratio.
+# Keeping the routed parasitics for it instead stopped with RSZ-0074, since the estimator then
+# builds trees from global routes that the repair's new nets do not have (top_eco_35t).
+TOP_ECO_SLEW_MARGIN ?= 30
+
 top-eco:
 	test -f $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
 	ECO_SOURCES="$(TOP_ROOT)/flow/clb_fabric/pre_final.tcl $(TOP_ROOT)/flow/clb_fabric/adopt.tcl" ECO_UNCASE_PORTS=test_mode=0 \
-	  ECO_SETUP_ARGS=-skip_buffer_removal ECO_HOLD=$(TOP_ECO_HOLD) \
+	  ECO_SETUP_ARGS=-skip_buffer_removal ECO_HOLD=$(TOP_ECO_HOLD) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_4_eco.odb
 	test -f $(TOP_RESULTS)/5_4_eco.sdc

@@ -1,5 +1,5 @@
-# Flat timing of clb_fabric with every tile as its own netlist, in one mode and both corners:
-#   FLAT_MODE=func sta -no_splash -threads 8 -exit scripts/flat_timing.tcl
+# Flat timing of clb_fabric with every tile as its own netlist, in one mode and one corner:
+#   FLAT_MODE=func FLAT_CORNER=slow sta -no_splash -threads 8 -exit scripts/flat_timing.tcl
 # Each tile instance takes the tile's parasitics (read_spef -path) and the top takes its own.
 # Without a parasitics file the wires count as ideal, which the report states.
 
@@ -17,11 +17,13 @@ proc fail {message} {
 }
 
 set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER slow]
+if {$corner ni {slow fast}} { fail "FLAT_CORNER is $corner, not slow or fast" }
 set top_netlist [setting FLAT_TOP_NETLIST [file join $flat clb_fabric.v]]
 set tile_netlist [setting FLAT_TILE_NETLIST [file join $flat clb_tile.v]]
 set top_spef [setting FLAT_TOP_SPEF [file join $flat clb_fabric.spef]]
 set tile_spef [setting FLAT_TILE_SPEF [file join $flat clb_tile.spef]]
-set report_path [setting FLAT_REPORT [file join $flat flat_timing_$mode.txt]]
+set report_path [setting FLAT_REPORT [file join $flat flat_timing_${mode}_$corner.txt]]
 set sdc [file join $root constraints clb_fabric_$mode.sdc]
 set ::clock_tree_built [setting FLAT_CLOCK_TREE_BUILT 0]
 
@@ -31,16 +33,16 @@ foreach file [list $top_netlist $tile_netlist $sdc] {
 
 suppress_msg 1212
 
-# libraries, both corners
+# libraries of the one corner
+# With both corners defined in one session, read_spef -corner left every net without its
+# wires (247,840 drivers unannotated, top run 33), so each corner has a session of its own.
 set library [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 lib NLDM]
-define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
-  foreach vt {LVT SLVT} {
-    set files [glob -nocomplain [file join $library "asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*"]]
-    set files [lsearch -all -inline -not $files *FAKE*]
-    if {[llength $files] != 5} { fail "expected 5 $vt $process libraries in $library, found [llength $files]" }
-    foreach file $files { read_liberty -corner $corner $file }
-  }
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {LVT SLVT} {
+  set files [glob -nocomplain [file join $library "asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*"]]
+  set files [lsearch -all -inline -not $files *FAKE*]
+  if {[llength $files] != 5} { fail "expected 5 $vt $process libraries in $library, found [llength $files]" }
+  foreach file $files { read_liberty $file }
 }
 
 # both levels, linked flat
@@ -57,11 +59,9 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # parasitics of each level, or none
 set parasitics {}
 if {[file readable $top_spef] && [file readable $tile_spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $top_spef
-    for {set tile 0} {$tile < 8} {incr tile} {
-      read_spef -corner $corner -path u_tile_$tile $tile_spef
-    }
+  read_spef $top_spef
+  for {set tile 0} {$tile < 8} {incr tile} {
+    read_spef -path u_tile_$tile $tile_spef
   }
   set parasitics "[file tail $top_spef] for the top, [file tail $tile_spef] in each tile"
 } else {
@@ -107,22 +107,42 @@ set inside [lsearch -all -inline [registers $inside] u_tile_*]
 set outside [lsearch -all -inline -not [registers $outside] u_tile_*]
 if {![llength $inside] || ![llength $outside]} { fail "no registers found on the boundary paths" }
 
-# clock arrival spread of those registers, midway between early and late, at each corner
+# clock arrival spread of those registers, midway between early and late
 # Before the clock tree the clocks are ideal, and the arrivals on the unbuffered clock nets
 # mean nothing, so no spread is reported.
 set arrivals [expr {$::clock_tree_built ? [::clock_arrival::latencies] : {}}]
-proc spread {arrivals registers corner} {
+proc spread {arrivals registers} {
   if {!$::clock_tree_built} { return "not_measured" }
   set times {}
   dict for {clock pins} $arrivals {
     dict for {pin corners} $pins {
       set owner [get_full_name [get_cells -of_objects $pin]]
-      if {$owner ni $registers || ![dict exists $corners $corner]} continue
-      lappend times [sta::time_sta_ui [dict get $corners $corner]]
+      if {$owner ni $registers} continue
+      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
     }
   }
   if {![llength $times]} { return "ideal" }
   format %.1f [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+# parasitics on every net that has wires
+# A driver without parasitics counts only if its net lies inside one cell's pins or ties a
+# constant, and the top's and the tile's nets of that kind are listed in the report.
+set unannotated {}
+if {$parasitics ne "none: wires are ideal"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} { fail "no parasitic annotation summary" }
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> pin] && [llength [get_pins -quiet $pin]]} {
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {$net eq "" || $net eq "NULL"} continue
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+      set ports [llength [get_ports -quiet -of_objects $net]]
+      if {$loads + $ports > 0} { lappend unannotated $pin }
+    }
+  }
 }
 
 set report [open $report_path w]
@@ -131,26 +151,29 @@ proc note {line} {
   puts $line
 }
 note "mode $mode"
+note "corner $corner"
 note "parasitics $parasitics"
+note "unannotated_drivers_with_loads [llength $unannotated]"
 note "clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 note "boundary_registers top [llength $outside] tile [llength $inside]"
 
-set failed 0
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  note "$corner setup_wns_ps [format %.1f $setup] hold_wns_ps [format %.1f $hold]"
-  note "$corner arrival_spread_ps top [spread $arrivals $outside $corner] tile [spread $arrivals $inside $corner]\
- both [spread $arrivals [concat $outside $inside] $corner]"
-  if {$setup < 0 || $hold < 0} { set failed 1 }
-}
+foreach pin [lrange $unannotated 0 19] { note "unannotated $pin" }
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+note "$corner setup_wns_ps [format %.1f $setup] hold_wns_ps [format %.1f $hold]"
+note "$corner arrival_spread_ps top [spread $arrivals $outside] tile [spread $arrivals $inside]\
+ both [spread $arrivals [concat $outside $inside]]"
 close $report
 
 set paths [file rootname $report_path]_paths.txt
-report_checks -scenes slow -path_delay max -through $tile_inputs -group_path_count 5 -digits 1 > $paths
-report_checks -scenes slow -path_delay max -through $tile_outputs -group_path_count 5 -digits 1 >> $paths
-report_checks -scenes fast -path_delay min -through $tile_inputs -group_path_count 5 -digits 1 >> $paths
-report_checks -scenes fast -path_delay min -through $tile_outputs -group_path_count 5 -digits 1 >> $paths
+report_checks -path_delay max -through $tile_inputs -group_path_count 5 -digits 1 > $paths
+report_checks -path_delay max -through $tile_outputs -group_path_count 5 -digits 1 >> $paths
+report_checks -path_delay min -through $tile_inputs -group_path_count 5 -digits 1 >> $paths
+report_checks -path_delay min -through $tile_outputs -group_path_count 5 -digits 1 >> $paths
+# the worst paths of the whole design, wherever they lie
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $paths
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $paths
 
-if {$failed} { fail "negative slack in $mode, see $report_path" }
+if {[llength $unannotated]} { fail "[llength $unannotated] drivers with loads have no parasitics, see $report_path" }
+if {$setup < 0 || $hold < 0} { fail "negative slack in $mode at $corner, see $report_path" }

@@ -9,6 +9,8 @@
 #   ECO_SETUP_ARGS      further options of the timing repair
 #   ECO_SLEW_MARGIN=%   slew and capacitance margin of the design repair (default 10)
 #   ECO_UNCASE_PORTS    port=value items whose case analysis is lifted for design repair
+#   ECO_NEIGHBOUR_UM    reach round a changed cell whose cells' nets are routed again (1.0)
+#   ECO_LOG             the stage's log, read for the pins of DRT-1231 (LOG_DIR/5_4_eco.log)
 #   ECO_SWAP_ONLY=1     setup repair by threshold-voltage swaps alone, which keep every cell's
 #                       footprint and pins: the swaps are written to 5_4_eco_swaps.txt for
 #                       eco_swap_apply.tcl, and no wire is touched
@@ -267,6 +269,56 @@ dict for {name shape} $insts_after {
 dict for {name pins} $nets_after {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set touched $name 1 }
 }
+# Neighbours: the detailed router finds a pin's access points again where cells beside it
+# changed, and with the pin's net still routed it found none (DRT-1231 on
+# u_switch_5.u_frames.g_frame[42].g_held.data[68]$_DFF_P_/D, top_eco_33). The nets of every
+# cell within ECO_NEIGHBOUR_UM (default 1.0 um) of a changed or added cell, in its row and
+# the rows beside it, are routed again too.
+proc neighbour_nets {changed reach} {
+  set bin 5000
+  set grid {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+        dict lappend grid "$i,$j" $inst
+      }
+    }
+  }
+  set nets {}
+  foreach name $changed {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set row [$box getDY]
+    lassign [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row}]] x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        if {![dict exists $grid "$i,$j"]} continue
+        foreach other [dict get $grid "$i,$j"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+          }
+        }
+      }
+    }
+  }
+  dict keys $nets
+}
+set reach [expr {round([expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 1.0}] * [$block getDbUnitsPerMicron])}]
+set changed {}
+dict for {name shape} $insts_after {
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $shape} continue
+  lappend changed $name
+}
+set own [dict size $touched]
+foreach name [neighbour_nets $changed $reach] { dict set touched $name 1 }
+note "neighbours: [expr {[dict size $touched] - $own}] more nets of cells beside the [llength $changed] changed cells"
+
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -294,8 +346,50 @@ foreach net [$block getNets] {
   incr cleared
 }
 note "guides kept for [expr {[llength [$block getNets]] - $cleared}] nets, cleared on $cleared routed nets"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $route_iterations -verbose 1
+# A pin left without an access point (DRT-1231) stops the router at its first pass. The pins
+# that it names in the stage's log then get their cells' nets, and the nets of the cells
+# within 3 um of them, routed again, over at most two more attempts.
+proc access_failures {} {
+  set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : [file join $::env(LOG_DIR) 5_4_eco.log]}]
+  if {![file exists $log]} { error "eco: the stage's log $log is missing" }
+  set input [open $log]
+  set text [read $input]
+  close $input
+  set insts {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      if {[$::block findInst $candidate] ne "NULL"} { dict set insts $candidate 1; break }
+    }
+  }
+  dict keys $insts
+}
+set attempt 0
+set seen {}
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $route_iterations -verbose 1} message]} {
+  incr attempt
+  if {![string match *DRT-1231* $message] || $attempt > 2} { error "eco: detailed routing stopped: $message" }
+  set failed [lmap name [access_failures] { if {[dict exists $seen $name]} continue; set name }]
+  if {[llength $failed] == 0} { error "eco: DRT-1231 names no new cell in the log" }
+  foreach name $failed { dict set seen $name 1 }
+  set more [neighbour_nets $failed [expr {3 * [$block getDbUnitsPerMicron]}]]
+  global_route -start_incremental
+  set removed 0
+  foreach name $more {
+    dict set touched $name 1
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  global_route -end_incremental -allow_congestion
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+  }
+  note "detailed routing attempt $attempt stopped with DRT-1231 at [join $failed {, }]: $removed more wires removed"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
