@@ -231,7 +231,8 @@ IR, top after tree     top grid 0.746% at peak (VSS), 0.932% at 1.25 times peak;
                        7.41 mW each (the tile's workload power); the top not yet routed
 flat timing            top after its tree with estimated wires, tiles routed with their
                        extracted wires: func SS setup +58.3 ps, hold -290.8 ps; FF setup
-                       +438.9 ps, hold -185.7 ps across the boundary
+                       +438.9 ps, hold -185.7 ps across the boundary (timed without
+                       wires, see Flat timing without wires)
 =====================  ===================================================================
 
 The clock report (``scripts/clock_report.tcl``, ``make check-clocks``) reads the routed
@@ -254,8 +255,10 @@ check-loops              LOOPS PASS on the tile with the loop swaps: +5.4 ps at 
 check-equiv-tile         EQUIV PASS, 4,091 of 4,091 compare points (equiv_tile_9)
 check-scan-top           SCAN PASS on top run 33's final database (scan_33)
 check-vt                 tile 19.7%, top 2.6%, fabric 17.0% of 276,295 cells, VT PASS (vt_33)
-flat-timing-final        func SS setup +32.6 ps, hold -99.5 ps; FF hold -58.4 ps; shift SS
-                         hold -82.1 ps, FF -44.5 ps (flat_final_33, open)
+flat-timing-final        func SS setup -31.5 ps, hold -16.8 ps; FF hold -8.8 ps; shift
+                         SS setup -0.0 ps, hold +13.2 ps; FF hold +2.7 ps
+                         (flat_final_33b, open; flat_final_33 was timed
+                         without wires, see below)
 top-ir                   worst instance u_tile_3, 0.930% at peak and 1.162% at 1.25 times
                          peak with its own drop (top_ir_33)
 views                    VIEWS PASS, 19 files (views_33)
@@ -274,6 +277,41 @@ The checks added with this top were each seen to fail on a bad input:
   closed ("the timer still cuts 3549 arcs as loops").
 
 ``make flat-timing-final`` stopped after func when func failed, so shift was run on its own
-with the same settings; the target now runs both modes and fails at the end. Its worst slacks are those of the whole flat design, and the five worst
-paths through the tile pins at each corner are met, so the hold misses lie elsewhere, and
-they have not been traced.
+with the same settings; the target now runs both modes and fails at the end.
+
+Flat timing without wires
+-------------------------
+
+The worst hold path of flat_final_33 (-99.5 ps at SS, from a frame register of
+``u_switch_7`` into ``u_switch_7.switched[0]``) was traced against the same path in a session
+set up as sign-off sets up the top. The top's clock trunk read 14 to 15 ps a stage flat and
+40 to 110 ps in sign-off, and ``report_net`` showed no wire capacitance on
+``clock_trunk_centre_net``, whose SPEF entry holds 73.2 fF. With both corners defined in one
+session, ``read_spef -corner`` had left the wires of the whole design unannotated
+(``report_parasitic_annotation``: 247,840 drivers), so every flat figure up to flat_final_33,
+and the flat timing after the top's tree in the table above, was timed with ideal wires. A
+named SPEF (``read_spef -name``) annotated nothing either. Read without a corner, in a
+session with one corner's libraries, it left only the 2,705 dummy clock loads and two
+buffers without loads unannotated.
+
+``scripts/flat_timing.tcl`` now times one corner a session (``FLAT_CORNER``), and the make
+targets run four sessions, func and shift at SS and FF. It fails when any driver with a load
+has no parasitics. It was seen to fail with the tile's SPEF given for the top ("50288
+drivers with loads have no parasitics", run flat_bad_33).
+
+On the same netlists and SPEF (run flat_final_33b), flat timing now agrees with the
+sign-off of the top on hold:
+
+==============================  ===================  ===================
+Figure                          flat_final_33        flat_final_33b
+==============================  ===================  ===================
+Drivers without parasitics      247,840              0 with loads
+func SS setup / hold            +32.6 / -99.5 ps     -31.5 / -16.8 ps
+func FF setup / hold            +357.3 / -58.4 ps    +273.5 / -8.8 ps
+shift SS setup / hold           +511.2 / -82.1 ps    -0.0 / +13.2 ps
+shift FF hold                   -44.5 ps             +2.7 ps
+Sign-off of the top, SS hold    -16.8 ps             -16.8 ps
+==============================  ===================  ===================
+
+The setup figure stays 52.9 ps better flat than in sign-off (-84.4 ps), since flat timing
+reads the flow's extraction and sign-off its own.

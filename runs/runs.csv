@@ -155,3 +155,10 @@ views_33,both,d110be5,hand-off,,,,,,,,make views with TILE_RUN clb_tile_10 and T
 clb_fabric_4,clb_fabric,288f15c,signoff (stopped),-84.4,,-16.8,,,,,signoff run signoff/clb_fabric.toml on top_final_33 with the renames: the netlist reads; grid fails and ir stops on the 22 trunk buffers without supply nets (global_connect passes over do-not-touch cells); slack electrical and lvs (6 shorts) open; clocks pass with nothing under their pending row; stopped before drc to sign off the fixed database
 clb_fabric_5,clb_fabric,288f15c,signoff,-84.4,-519.9,-16.8,58,2,,,signoff run signoff/clb_fabric.toml --record on top run 33's final database with the renames and supply connections (build/top33g): SIGNOFF OPEN; 24 pass (grid ir power gatesim clocks routing macros parasitics constrained equiv crossings mutants bench rtl among them); open: slack (setup -84.4 ps SS on 15 endpoints; hold -16.8 SS and -8.8 FF), electrical (1179 slew and 4 capacitance pins at SS), lvs (6 shorts at the tiles' south pins), drc (M5.S.2 at 2 markers at u_tile_2's south edge; 184 of 920 windows), levels (tile OPEN)
 top_route_34p,clb_fabric,e63427a,global route (probe),8.4,0.0,2.3,0,,,,make top-grt (TOP_WORK=build/top34p) from top run 31's tree with every layer but M6 reduced by 0.15 (TOP_GRT_ADJUSTMENT in the environment): first route 0 overflow; balance 365 delay cells, leaves 595.1 to 654.7 ps and tiles with their view 611.3 to 630.2 ps; repair 77 buffers (design), 4 setup endpoints, 241 hold endpoints; after the stage setup +8.4 ps and hold +2.3 ps with 0 overflow in the database (scripts/grt_overflow.py); 0.15 made the default
+tile_views_11,clb_tile,7207369,views,,,,,,,,make tile-views on the tile of clb_tile_10 (tile_route_8 with tile_eco_6 and tile_eco_loops_2): Liberty at SS TT FF written again one corner a session; abstract with the pin nets' own wiring in the windows covered (FLW-0909: M4 232 and M5 190 rectangles); pin windows clear of internal nets (624 routed shapes checked); 1308 obstruction rectangles against 886 before
+flat_final_33,clb_fabric,8bcb88e,flat timing (void),,,,,,,,the figures of flat_final_33 (and of every flat run before it) were timed without wire parasitics: with both corners defined in one session read_spef -corner annotated nothing (report_parasitic_annotation: 247840 drivers); see flat_final_33b
+flat_final_33b,clb_fabric,8bcb88e,flat timing,-31.5,,-16.8,,,,,scripts/flat_timing.tcl one corner a session on top run 33's final netlist and SPEF and the tile with the loop swaps: 0 drivers with loads unannotated (2705 dummy clock loads and 2 buffers without loads); func SS setup -31.5 hold -16.8 ps; func FF setup +273.5 hold -8.8 ps; shift SS setup -0.0 hold +13.2 ps; shift FF setup +429.1 hold +2.7 ps; hold equals the top's sign-off (clb_fabric_5)
+flat_bad_33,clb_fabric,8bcb88e,flat timing (bad input),,,,,,,,the annotation check seen to fail: the tile's SPEF given as the top's (FLAT_TOP_SPEF) gives 50288 drivers with loads without parasitics and exit 1
+top_eco_35t,clb_fabric,7207369,ECO (stopped),,,,,,,,make top-eco on top_route_33 (TOP_WORK=build/top35e) with design repair on the routed parasitics instead of the placement estimate: stopped in repair_design with RSZ-0074 (tree from global routes for net7724 found 1 of 4 pins); the option was dropped
+top_eco_35t2,clb_fabric,8bcb88e,ECO (killed),,,,,,,,make top-eco on top_route_33 with ECO_SLEW_MARGIN 30 and the neighbour nets: slew misses after design repair 606 (1160 with 10) and 135 after four upsizing rounds (244); 497 instances added and 1501 cells changed; 9732 more nets of neighbouring cells; 12796 nets touched; killed by the kernel out of memory at 24 GB in detailed routing beside top run 35's detailed route (20 GB) with 47 GB installed
+top_route_35,clb_fabric,8bcb88e,global route,31.3,0.0,,0,,,,make top-floorplan top-place top-cts top-grt (TOP_WORK=build/top35; 8 threads) with the tile abstract of tile_views_11 and placement at 0.25: 38884 top cells placed (setup +51.2 ps hold -0.5 ps at placement); first route 0 overflow; balance 328 delay cells, leaves 583.9 to 678.4 ps and tiles with their view 599.9 to 616.8 ps; repair 60 buffers (design) 131 hold buffers; no setup or hold violation after the stage; 0 overflow in the database; stage 21 min
