@@ -299,10 +299,10 @@ before the loop swaps.
 - DRC finds M5.S.2 at 2 markers near (87.95, 205.23) um on the south edge of ``u_tile_2``,
   from the same pin-window cause, with the deck run on only 184 of the die's 920 windows
   (clb_fabric_5).
-- Timed flat from both final netlists with their SPEF, the fabric meets setup (+32.6 ps
-  at SS in func, +511.2 ps in shift) but misses hold by 99.5 ps at SS and 58.4 ps at FF in
-  func and by 82.1 ps at SS and 44.5 ps at FF in shift, and where those paths lie has not
-  been traced (flat_final_33).
+- Timed flat from both final netlists with their SPEF, one corner a session, the fabric
+  misses setup by 31.5 ps and hold by 16.8 ps at SS and hold by 8.8 ps at FF in func, and
+  shift setup by less than 0.1 ps at SS (flat_final_33b). These are the top's own paths,
+  the same that its sign-off reports.
 - The timer cuts the tile's configurable loops at gate arcs of its own choosing instead of
   at the disabled breakpoints (1,094 arcs in func and 1,092 in shift in clb_tile_10, 1,084
   and 1,082 at the early check of clb_tile_6), and ``make check-loops`` stands in after

@@ -58,8 +58,8 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | routed top of run 33: sign-off's clocks check passes | signoff clb_fabric_5 (runs/top_route.rst) |
 | Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +7.3 ps, hold +4.9 ps after the stage's repair on global-route parasitics, 2,174 hold buffers after the tree and 253 at global route (tile_route_8's views) | top_route_31 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
-| Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks | `make top-flat-timing` (top_place_10) |
-| Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup +32.6 ps and hold -99.5 ps (SS), hold -58.4 ps (FF); shift: hold -82.1 ps (SS), -44.5 ps (FF); worst of the whole flat design, the worst paths through the tile pins are met (open) | `make flat-timing-final` (flat_final_33) |
+| Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks; timed without wire parasitics (the fault traced in runs/checks.rst) | `make top-flat-timing` (top_place_10) |
+| Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup -31.5 ps and hold -16.8 ps (SS), hold -8.8 ps (FF); shift: setup -0.0 ps (SS), hold met; the misses are the top's own, as in its sign-off (open) | `make flat-timing-final` (flat_final_33b) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -84.4 ps (SS, 15 endpoints, tile 0's read data into the frame bus), hold -16.8 ps (SS) and -8.8 ps (FF, 27 endpoints) (open); the ECO met both in its session but did not finish routing (top_eco_33) | signoff clb_fabric_5 |
 | Top routing | no overflow, then GDS | global route 58 overflow after the stage's repair (first route 25), detailed route 0 violations after 20 passes; sign-off's routing check passes, LVS traces 6 shorts at the tiles' south pins (open) | top_route_31, top_route_33, signoff clb_fabric_5 |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
