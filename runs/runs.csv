@@ -162,3 +162,4 @@ flat_bad_33,clb_fabric,8bcb88e,flat timing (bad input),,,,,,,,the annotation che
 top_eco_35t,clb_fabric,7207369,ECO (stopped),,,,,,,,make top-eco on top_route_33 (TOP_WORK=build/top35e) with design repair on the routed parasitics instead of the placement estimate: stopped in repair_design with RSZ-0074 (tree from global routes for net7724 found 1 of 4 pins); the option was dropped
 top_eco_35t2,clb_fabric,8bcb88e,ECO (killed),,,,,,,,make top-eco on top_route_33 with ECO_SLEW_MARGIN 30 and the neighbour nets: slew misses after design repair 606 (1160 with 10) and 135 after four upsizing rounds (244); 497 instances added and 1501 cells changed; 9732 more nets of neighbouring cells; 12796 nets touched; killed by the kernel out of memory at 24 GB in detailed routing beside top run 35's detailed route (20 GB) with 47 GB installed
 top_route_35,clb_fabric,8bcb88e,global route,31.3,0.0,,0,,,,make top-floorplan top-place top-cts top-grt (TOP_WORK=build/top35; 8 threads) with the tile abstract of tile_views_11 and placement at 0.25: 38884 top cells placed (setup +51.2 ps hold -0.5 ps at placement); first route 0 overflow; balance 328 delay cells, leaves 583.9 to 678.4 ps and tiles with their view 599.9 to 616.8 ps; repair 60 buffers (design) 131 hold buffers; no setup or hold violation after the stage; 0 overflow in the database; stage 21 min
+top_route_35d,clb_fabric,8bcb88e,detailed route,,,,0,0,,,make top-route (TOP_WORK=build/top35; 12 threads) from top_route_35 with 0 overflow: 26111 6259 5081 565 223 103 46 violations after the first passes and 0 at the end; 925316 um of wire and 595863 vias (run 33: 1011623 um and 657838); 2 h 08 min; 28.6 GB peak

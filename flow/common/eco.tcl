@@ -184,7 +184,7 @@ foreach item $uncase {
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Each pin that still misses its slew limit gets its net's driver one size up, over at most
-# four rounds. A driver with no larger size is only listed.
+# eight rounds. A driver with no larger size is only listed.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -218,7 +218,7 @@ proc larger_master {master} {
   return $best
 }
 set upsized 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set pins [slew_violators]
   note "slew round $round: [llength $pins] pins over the limit"
   if {[llength $pins] == 0} break
