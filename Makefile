@@ -89,7 +89,7 @@ tile-signoff-ci:
 
 signoff-top: signoff-tile
 	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-grt TOP_THREADS=8
-	$(MAKE) --no-print-directory top-route top-eco top-gds TOP_THREADS=12
+	$(MAKE) --no-print-directory top-route top-final top-gds TOP_THREADS=12
 	signoff run signoff/clb_fabric.toml -j 8 --out $(SIGNOFF_OUT)/clb_fabric
 
 TILE_DONE := build/tile/results/asap7/clb_tile/base

@@ -219,20 +219,20 @@ tile's chains 0 to 3 in order to ``scan_out[t]``. Chain 8 holds the ``pclk`` reg
 The reset synchroniser flops are not in any chain.
 
 The chains are stitched by placement, so their lengths hold for one top run only.
-``make check-scan-top`` traced and shifted them on the final top of run 33 with the tile
-of clb_tile_10 (run scan_33):
+``make check-scan-top`` traced and shifted them on the final top of run 35 with the tile
+of clb_tile_10 (run scan_35):
 
 =====  =======  =========  ==========  ======  ========
 Chain  Clock    Top flops  Tile flops  Length  Inverted
 =====  =======  =========  ==========  ======  ========
-0      fab_clk  1,267      3,728       4,995   yes
-1      fab_clk  2,812      3,728       6,540   no
-2      fab_clk  2,436      3,728       6,164   no
-3      fab_clk  831        3,728       4,559   yes
-4      fab_clk  398        3,728       4,126   no
-5      fab_clk  391        3,728       4,119   yes
-6      fab_clk  354        3,728       4,082   no
-7      fab_clk  367        3,728       4,095   yes
+0      fab_clk  1,251      3,728       4,979   yes
+1      fab_clk  2,781      3,728       6,509   yes
+2      fab_clk  2,468      3,728       6,196   no
+3      fab_clk  833        3,728       4,561   yes
+4      fab_clk  384        3,728       4,112   no
+5      fab_clk  419        3,728       4,147   yes
+6      fab_clk  342        3,728       4,070   no
+7      fab_clk  378        3,728       4,106   no
 8      pclk     134        0           134     no
 =====  =======  =========  ==========  ======  ========
 

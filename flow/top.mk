@@ -161,8 +161,10 @@ top-final:
 
 # ECO on the routed database (flow/common/eco.tcl), then the final database and report
 # from its result, in place of top-final. The stage fails without the database and
-# constraints that it writes. It is not yet part of top-back, since it has not yet run on a
-# routed top.
+# constraints that it writes. It is not yet part of top-back or make signoff, since it has not
+# yet finished on a routed top: on top run 33 its detailed routing stopped with DRT-1231, and on
+# run 35, with the neighbours' nets routed again, its first pass left 67,849 violations before
+# the kernel ended it out of memory beside sign-off (top_eco_35).
 # Buffer removal is left out of the setup repair: on top run 33 it stopped with a segmentation
 # fault in rsz::Resizer::stitchTrees, reached from UnbufferMove, after 58 passes.
 TOP_ECO_HOLD ?= 1

@@ -163,3 +163,9 @@ top_eco_35t,clb_fabric,7207369,ECO (stopped),,,,,,,,make top-eco on top_route_33
 top_eco_35t2,clb_fabric,8bcb88e,ECO (killed),,,,,,,,make top-eco on top_route_33 with ECO_SLEW_MARGIN 30 and the neighbour nets: slew misses after design repair 606 (1160 with 10) and 135 after four upsizing rounds (244); 497 instances added and 1501 cells changed; 9732 more nets of neighbouring cells; 12796 nets touched; killed by the kernel out of memory at 24 GB in detailed routing beside top run 35's detailed route (20 GB) with 47 GB installed
 top_route_35,clb_fabric,8bcb88e,global route,31.3,0.0,,0,,,,make top-floorplan top-place top-cts top-grt (TOP_WORK=build/top35; 8 threads) with the tile abstract of tile_views_11 and placement at 0.25: 38884 top cells placed (setup +51.2 ps hold -0.5 ps at placement); first route 0 overflow; balance 328 delay cells, leaves 583.9 to 678.4 ps and tiles with their view 599.9 to 616.8 ps; repair 60 buffers (design) 131 hold buffers; no setup or hold violation after the stage; 0 overflow in the database; stage 21 min
 top_route_35d,clb_fabric,8bcb88e,detailed route,,,,0,0,,,make top-route (TOP_WORK=build/top35; 12 threads) from top_route_35 with 0 overflow: 26111 6259 5081 565 223 103 46 violations after the first passes and 0 at the end; 925316 um of wire and 595863 vias (run 33: 1011623 um and 657838); 2 h 08 min; 28.6 GB peak
+top_eco_35,clb_fabric,22b9f22,ECO (killed),8.5,0.0,5.0,,,,,make top-eco (TOP_WORK=build/top35; 12 threads) on top_route_35d: routed before repair -7.9 ps setup (1 endpoint) -12.7 ps hold (123 endpoints) 1220 slew pins; in the session setup +8.5 ps (2 swaps) and hold +5.0 ps (65 hold buffers); design repair at 30% margin 312 buffers in 203 nets and 53 resized then 73 drivers upsized in 5 rounds leaving 61 slew pins (58 scan enable pins behind drivers at their largest size); 1254 changed cells; neighbours at 1.0 um added 8009 nets to 2564 touched; first detailed routing pass 67849 violations in 46 min; ended by the kernel out of memory (28.5 GB) beside sign-off run clb_fabric_6
+top_final_35,clb_fabric,22b9f22,final,-7.9,-7.9,-12.7,,0,,,make top-final and top-gds (TOP_WORK=build/top35f; 6 threads) on top_route_35d without the ECO: final report setup -7.9 ps on 1 endpoint; 24 hold endpoints; 1220 slew pins; GDS merged with every LEF cell matched
+scan_35,clb_fabric,22b9f22,check-scan-top,,,,,,,,make check-scan-top on top_final_35 and the tile of clb_tile_10: SCAN PASS; chains of 4979 6509 6196 4561 4112 4147 4070 4106 and 134 stages (top flops 1251 2781 2468 833 384 419 342 378 134); chains 0 1 3 5 inverted
+vt_35,both,22b9f22,check-vt,,,,,,,,make check-vt on top_final_35 and the tile of clb_tile_10: tile 19.7% of 28927; top 2.6% of 44427; fabric 17.0% of 275843; VT PASS
+flat_final_35,clb_fabric,22b9f22,flat timing,-7.9,,-13.9,,,,,make flat-timing-final on top_final_35 and the tile of clb_tile_10 with their SPEF (one corner a session; 0 drivers with loads unannotated): func SS setup -7.9 hold -9.8 ps; func FF setup +353.5 hold -13.9 ps; shift SS setup +79.0 hold +4.7 ps; shift FF setup +537.8 hold -1.9 ps; func equals the top's sign-off (clb_fabric_6)
+top_ir_35,clb_fabric,22b9f22,IR,,,,,,,,make top-ir on top_final_35 at the fabric bench's accumulate window (4071.3 ns): top cells 29.611 mW; tiles 42.824 mW (4.728 to 5.564 mW each); top grid 1.084% VDD and 1.261% VSS at peak (1.576% at 1.25 times peak); worst instance u_tile_3 with its own 0.322%: 0.930% at peak and 1.162% at 1.25 times peak

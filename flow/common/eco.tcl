@@ -9,7 +9,7 @@
 #   ECO_SETUP_ARGS      further options of the timing repair
 #   ECO_SLEW_MARGIN=%   slew and capacitance margin of the design repair (default 10)
 #   ECO_UNCASE_PORTS    port=value items whose case analysis is lifted for design repair
-#   ECO_NEIGHBOUR_UM    reach round a changed cell whose cells' nets are routed again (1.0)
+#   ECO_NEIGHBOUR_UM    reach round a changed cell whose cells' nets are routed again (0, off)
 #   ECO_LOG             the stage's log, read for the pins of DRT-1231 (LOG_DIR/5_4_eco.log)
 #   ECO_SWAP_ONLY=1     setup repair by threshold-voltage swaps alone, which keep every cell's
 #                       footprint and pins: the swaps are written to 5_4_eco_swaps.txt for
@@ -271,9 +271,11 @@ dict for {name pins} $nets_after {
 }
 # Neighbours: the detailed router finds a pin's access points again where cells beside it
 # changed, and with the pin's net still routed it found none (DRT-1231 on
-# u_switch_5.u_frames.g_frame[42].g_held.data[68]$_DFF_P_/D, top_eco_33). The nets of every
-# cell within ECO_NEIGHBOUR_UM (default 1.0 um) of a changed or added cell, in its row and
-# the rows beside it, are routed again too.
+# u_switch_5.u_frames.g_frame[42].g_held.data[68]$_DFF_P_/D, top_eco_33). ECO_NEIGHBOUR_UM
+# routes again the nets of every cell within that reach of a changed or added cell, in its row
+# and the rows beside it. It is off by default: at 1.0 um on the top it added 8,009 nets to
+# the 2,564 touched, and the first routing pass left 67,849 violations (top_eco_35), against
+# 26,111 for the whole top. The retry below takes only the cells that the router names.
 proc neighbour_nets {changed reach} {
   set bin 5000
   set grid {}
@@ -309,14 +311,16 @@ proc neighbour_nets {changed reach} {
   }
   dict keys $nets
 }
-set reach [expr {round([expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 1.0}] * [$block getDbUnitsPerMicron])}]
+set reach [expr {round([expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 0}] * [$block getDbUnitsPerMicron])}]
 set changed {}
 dict for {name shape} $insts_after {
   if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $shape} continue
   lappend changed $name
 }
 set own [dict size $touched]
-foreach name [neighbour_nets $changed $reach] { dict set touched $name 1 }
+if {$reach > 0} {
+  foreach name [neighbour_nets $changed $reach] { dict set touched $name 1 }
+}
 note "neighbours: [expr {[dict size $touched] - $own}] more nets of cells beside the [llength $changed] changed cells"
 
 set destroyed 0
