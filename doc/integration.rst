@@ -51,9 +51,8 @@ synchronisers are bounded to 1,176 ps with clock latency excluded and no hold ch
 The mean arrival at the top's registers is measured in each timing session by
 ``at_mean_arrival`` of the sign-off kit (``/opt/signoff/sdc.tcl``), so the SoC must time
 its side of each port against that arrival and not against the ``fab_clk`` pin. On the
-global routes of top run 31, from which run 33 was detail-routed, the top's clock leaves
-arrived 678.7 to 724.7 ps after the pin at SS (top_route_31). The figure on the routed top
-of run 33 is not given.
+routed top of run 35 the port registers' mean arrival at SS is 594.4 ps after the pin, and
+every port register lies within 41.7 ps of it (clb_fabric_6).
 
 The stream pins lie on M4 along the die's west edge. The clocks, resets, test controls,
 scan ports and APB lie on M5 along the south edge.
@@ -105,7 +104,7 @@ Bumps and supplies
 ------------------
 
 The fabric has one supply, ``VDD`` with ground ``VSS`` (0.7 V at TT, 0.63 V at SS). The die
-of top run 33 is 220.32 by 395.28 um. The SoC connects to 45 bumps at a 45 um pitch,
+of top run 35 is 220.32 by 395.28 um. The SoC connects to 45 bumps at a 45 um pitch,
 centred at (45i, 45j) um from the die's south-west corner for i = 0 to 4 and j = 0 to 8,
 with ``VDD`` where i + j is even (23 bumps) and ``VSS`` elsewhere (22 bumps). Each bump
 lands on the M9 band beneath it and takes current only from the straps of its own net. The
@@ -113,8 +112,9 @@ M9 and M8 bands and the M7 straps carry the supply to the top's own grid and ont
 supply pins of every tile.
 
 The drop limit is 3% of the supply per rail at 1.25 times the peak power. On the final top
-of run 33 at the fabric bench workload, the worst instance is ``u_tile_3`` with 0.930% at
-peak and 1.162% at 1.25 times peak (top_ir_33 and top_ir_33g). Only the static drop has
+of run 35 at the fabric bench workload, the worst instance is ``u_tile_3`` with 0.930% at
+peak and 1.162% at 1.25 times peak, and the top grid's own worst drop is 1.261% at peak on
+``VSS`` (top_ir_35). Only the static drop has
 been analysed. Strap sizes, feed points and the drop budget are given in the Power grid
 chapter.
 
@@ -246,8 +246,8 @@ Hand-off views
 ``make views`` copies the final databases of both levels into ``build/handoff``, the top's
 files in ``clb_fabric/`` and the tile's in ``clb_tile/``, and writes ``MANIFEST.txt`` with
 the size, SHA-256, source and run of every file and the commit of the checkout. The
-hand-off of run views_33 holds 19 files, from the tile of clb_tile_10 and from top run 33
-as signed off in clb_fabric_5.
+hand-off of run views_35 holds 20 files, from the tile of clb_tile_10 and from top run 35
+as signed off in clb_fabric_6.
 
 =========================  ==============================  ==================================
 File                       Content                         Use
@@ -257,7 +257,7 @@ clb_fabric.v               top netlist with eight tiles    timing and LVS of the
 clb_fabric.spef            top parasitics                  timing of the top's own nets
 clb_fabric_<mode>.sdc      func and shift constraints      timing of the fabric in each mode
 clb_fabric_sources.toml    bump feed points                drop analysis from the bumps
-ir_report.txt              static drop (top_ir_33g)        check against the drop limit
+ir_report.txt              static drop (top_ir_35)         check against the drop limit
 grid.txt (each level)      straps and vias by layer        comparison with the chip's grid
 clb_tile.lef               tile abstract, M6 bands open    the top's placement and routing
 clb_tile_<corner>.lib      tile timing at SS, TT and FF    timing the top netlist with the
@@ -274,34 +274,28 @@ The hand-off holds no abstract or Liberty view of ``clb_fabric`` itself, so the 
 the fabric from its netlist and SPEF with the tile views, or flat, and its abstract has to
 be written from the layout. The constraint files need the sign-off kit's ``sdc.tcl``
 wherever they are read. The tile views were written with ``scan_en`` left free and hold the
-scan paths as well as the functional ones. The tile abstract of
-views_33 does not yet cover the pin nets' own wiring inside the pin windows.
+scan paths as well as the functional ones. The tile abstract covers the pin nets' own
+wiring inside the pin windows, so a wire of the SoC that enters a window must end on the
+pin.
 
 Open items
 ----------
 
-The design is not signed off. Sign-off of the top (clb_fabric_5, top run 33) ends open on
-the first four items below and on its tile. The tile's sign-off (clb_tile_10) keeps the last
-two items open as tool limitations, and top run 33 was built with tile_route_8's views
-before the loop swaps.
+The design is not signed off. Sign-off of the top (clb_fabric_6, top run 35 without the
+ECO) ends open on the first two items below and on its tile, and passes LVS and DRC, the
+latter on the 184 of the die's 920 windows that the command drew. The tile's sign-off
+(clb_tile_10) keeps the last two items open as tool limitations.
 
-- Top setup misses by 84.4 ps at SS in func on 15 endpoints, hold by 16.8 ps at SS, 9.2 ps
-  at TT and 8.8 ps at FF, and shift setup by 0.03 ps (clb_fabric_4 and clb_fabric_5), and
-  the ECO that met both in its session (+5.9 and +5.0 ps) stopped in detailed routing with
-  DRT-1231 (top_eco_33).
-- 1,179 pins of the top are over the slew limit at SS (409 at TT, 418 at FF, worst 517 ps)
-  and 4 drivers over the capacitance limit (worst 27.1 fF against 23.0 fF) in clb_fabric_4
-  and clb_fabric_5.
-- LVS finds six signal shorts at the tiles' south pins, none on a supply net, where top
-  wires climbed through a tile's pin window and met the pin net's own wiring (clb_fabric_3
-  to clb_fabric_5), and the abstract that now covers that wiring takes effect when the top
-  is placed and routed again.
-- DRC finds M5.S.2 at 2 markers near (87.95, 205.23) um on the south edge of ``u_tile_2``,
-  from the same pin-window cause, with the deck run on only 184 of the die's 920 windows
-  (clb_fabric_5).
+- Top setup misses by 7.9 ps at SS in func on one endpoint, and hold by 9.8 ps at SS,
+  5.8 ps at TT and 13.9 ps at FF on 2, 2 and 18 endpoints in both modes (clb_fabric_6). The
+  ECO that met both in its session (+8.5 and +5.0 ps) has not finished its detailed routing
+  (top_eco_33, top_eco_35).
+- 1,220 pins of the top are over the slew limit at SS (396 at TT, 447 at FF, worst 418 ps),
+  1,032 of them scan enable pins of flops and clock gates, and 2 drivers are over the
+  capacitance limit (worst 29.0 fF against 23.0 fF) in clb_fabric_6.
 - Timed flat from both final netlists with their SPEF, one corner a session, the fabric
-  misses setup by 31.5 ps and hold by 16.8 ps at SS and hold by 8.8 ps at FF in func, and
-  shift setup by less than 0.1 ps at SS (flat_final_33b). These are the top's own paths,
+  misses setup by 7.9 ps and hold by 9.8 ps at SS and hold by 13.9 ps at FF in func, and
+  hold by 1.9 ps at FF in shift (flat_final_35). The func misses are the top's own paths,
   the same that its sign-off reports.
 - The timer cuts the tile's configurable loops at gate arcs of its own choosing instead of
   at the disabled breakpoints (1,094 arcs in func and 1,092 in shift in clb_tile_10, 1,084

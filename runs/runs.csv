@@ -169,3 +169,5 @@ scan_35,clb_fabric,22b9f22,check-scan-top,,,,,,,,make check-scan-top on top_fina
 vt_35,both,22b9f22,check-vt,,,,,,,,make check-vt on top_final_35 and the tile of clb_tile_10: tile 19.7% of 28927; top 2.6% of 44427; fabric 17.0% of 275843; VT PASS
 flat_final_35,clb_fabric,22b9f22,flat timing,-7.9,,-13.9,,,,,make flat-timing-final on top_final_35 and the tile of clb_tile_10 with their SPEF (one corner a session; 0 drivers with loads unannotated): func SS setup -7.9 hold -9.8 ps; func FF setup +353.5 hold -13.9 ps; shift SS setup +79.0 hold +4.7 ps; shift FF setup +537.8 hold -1.9 ps; func equals the top's sign-off (clb_fabric_6)
 top_ir_35,clb_fabric,22b9f22,IR,,,,,,,,make top-ir on top_final_35 at the fabric bench's accumulate window (4071.3 ns): top cells 29.611 mW; tiles 42.824 mW (4.728 to 5.564 mW each); top grid 1.084% VDD and 1.261% VSS at peak (1.576% at 1.25 times peak); worst instance u_tile_3 with its own 0.322%: 0.930% at peak and 1.162% at 1.25 times peak
+clb_fabric_6,clb_fabric,38e1f1e,signoff,-7.9,-7.9,-13.9,0,0,,,signoff run signoff/clb_fabric.toml -j 8 --record on top_final_35 (build/top35f without the ECO): SIGNOFF FAIL only because nothing fails under the pending rows clb_fabric:lvs and clb_fabric:drc (both removed); 24 pass (routing macros grid ir power clocks parasitics constrained equiv crossings gatesim mutants bench rtl among them); open: slack (setup -7.9 ps SS on 1 endpoint; hold -9.8 SS -5.8 TT -13.9 FF on 2 2 18 endpoints; the same hold in shift), electrical (1220 slew pins at SS 396 TT 447 FF; 2 capacitance), levels (tile OPEN); drc on 184 of 920 windows; 925317 um of wire; 80.39 mW
+views_35,both,38e1f1e,hand-off,,,,,,,,make views with TILE_RUN clb_tile_10 and TOP_RUN clb_fabric_6 (top run 35): VIEWS PASS 20 files in build/handoff/MANIFEST.txt, the breakpoint table (clb_tile_breakpoints.csv) added beside the hop table; IR report of top_ir_35

@@ -5,19 +5,19 @@ clb_fabric,bench_run_end_ns,8485.43
 clb_fabric,bench_run_start_ns,4414.13
 clb_fabric,bench_scrub_cycles,1732
 clb_fabric,bench_switch_candidates,315
-clb_fabric,cell_area_um2,6708.96
+clb_fabric,cell_area_um2,6656.99
 clb_fabric,core_area_um2,85763.1
 clb_fabric,die_area_um2,87088.1
-clb_fabric,excepted_endpoints,1268
+clb_fabric,excepted_endpoints,1260
 clb_fabric,exceptions,16
-clb_fabric,hold_slack_ns,-0.016835
+clb_fabric,hold_slack_ns,-0.013897
 clb_fabric,max_delays_ns,1.176
 clb_fabric,period_ns,1.176
-clb_fabric,power_mw,81.6096
-clb_fabric,setup_slack_ns,-0.084437
+clb_fabric,power_mw,80.3928
+clb_fabric,setup_slack_ns,-0.007933
 clb_fabric,synth_cells,35879
-clb_fabric,timed_endpoints,40130
-clb_fabric,wire_length_um,1.01162e+06
+clb_fabric,timed_endpoints,40118
+clb_fabric,wire_length_um,925317
 clb_tile,bench_cycles,4000
 clb_tile,bench_workload_end_ns,4787.2
 clb_tile,bench_workload_start_ns,83.202

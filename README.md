@@ -10,41 +10,34 @@ two full adders on a carry chain, four registers) behind one-hot crossbars, conf
 
 ![routed tile](runs/clb_tile_routed.png)
 
-The routed top with its eight tiles (run 33, M7 in pink over the tiles, M6 in the bands and
+The routed top with its eight tiles (run 35, M7 in pink over the tiles, M6 in the bands and
 channels) is in runs/clb_fabric_routed.png.
 
-The design is **not signed off**. The top was routed again from the floorplan (top run 33)
-and signed off as run clb_fabric_5 (SIGNOFF OPEN, recorded): 24 checks pass, and slack, slew,
-six shorts and two DRC markers at the tiles' south pins, and the tile's level stay open, each
-with its row in `signoff/pending`. Since the last landing:
+The design is **not signed off**. The top was placed and routed again with the tile abstract
+that covers the pin nets' own wiring in the pin windows (top run 35) and signed off without
+the ECO as run clb_fabric_6 (SIGNOFF FAIL, recorded). LVS and DRC found nothing under their
+pending rows, which are now removed, so the verdict is FAIL only on those two rows: slack,
+slew and the tile's level stay open, each with its row in `signoff/pending`. Since the last
+landing:
 
-- The top's detailed routing starts from top run 31's global route, whose database holds 58
-  overflow in the channel beside the tx box (`make top-route` now reads the overflow from the
-  database and takes up to 60). A full route of the repaired netlist cleared more of it (16 to
-  33) but moved the clock trunk's nets and lost the clock balance (-19 to -89 ps of hold,
-  top_route_32p1 to 32p3). Detailed routing took 20 passes to no violation (top_route_33).
-- Sign-off of top run 33 passes clocks, routing, grid, ir, power, gatesim, macros,
-  constrained, equiv, crossings, parasitics, mutants, bench and rtl. It misses setup by 84.4 ps at SS on 15 endpoints (tile 0's read
-  data into the frame bus) and hold by up to 16.8 ps on 10 to 27 endpoints, and 1,179 pins
-  are over the slew limit at SS (clb_fabric_5). The ECO on the routed top repaired setup and
-  hold in its own session (+5.9 and +5.0 ps) but its detailed routing stopped with DRT-1231
-  (a pin without access point), so it has no result yet.
-- The final stage now connects the supply pins of the cells added late and renames 1,360 nets
-  that carried an instance's name, which had stopped sign-off from reading the netlist
-  (clb_fabric_3). The six shorts come from top wires that climbed through a tile's pin window
-  onto the pin net's own wiring; the abstract now covers that wiring, which takes effect at the
-  next placement of the top.
-- The tile's loop check passes: threshold-voltage swaps chosen with the configurable loops
-  opened (`make tile-eco-loops`, 27 swaps) take the opened-loop paths from -41.4 to +5.4 ps at
-  SS (loop_timing_14). Its sign-off (clb_tile_10, recorded) passes 25 checks and keeps only
-  equiv and constrained open on their 'tool:' rows, with `make check-equiv-tile` and `make
-  check-loops` standing in and passing.
-- With every routing layer but M6 reduced by 0.15 in place of 0.25, the global route stage
-  on run 31's tree ends with no overflow, setup +8.4 ps and hold +2.3 ps (top_route_34p). This
-  is now the flow's setting, and `make top-route` again starts only from no overflow. The top
-  has not been routed with it yet.
-- `make top-ir` takes the fabric bench's accumulate window: on the final top the worst instance
-  is u_tile_3 with 0.930% at peak and 1.162% at 1.25 times peak (top_ir_33).
+- Top run 35 reached global route with no overflow (first route and after the stage's
+  repair) and setup +31.3 ps, and detailed routing ended with no violation in 2 h 08 min, with
+  8.5% less wire than run 33 (top_route_35, top_route_35d).
+- Sign-off of run 35 passes 24 checks, LVS and DRC among them (DRC on 184 of the die's 920
+  windows, as the command draws them). It misses setup by 7.9 ps at SS on one endpoint, hold
+  by up to 13.9 ps at FF on 18 endpoints, and 1,220 pins are over the slew limit at SS
+  (clb_fabric_6, against -84.4 ps, -16.8 ps and 1,179 for run 33).
+- The routed-top ECO met setup and hold in its session again (+8.5 and +5.0 ps, top_eco_35),
+  but it has not finished routing on a routed top. With the nets beside the changed cells
+  routed again, its first pass left 67,849 violations, so that setting is now off and the ECO
+  routes again only the cells that DRT-1231 names. `make signoff` takes the final stage without
+  the ECO until it has finished once.
+- Flat timing had been run without wire parasitics: with both corners in one session,
+  `read_spef -corner` annotated no net. `scripts/flat_timing.tcl` now times one corner a
+  session and fails on any driver with loads but no parasitics, and its hold figures now equal
+  the top's sign-off (flat_final_33b, flat_final_35).
+- `make views` hands off 20 files, now with the breakpoint table beside the hop table
+  (views_35), and the integration notes describe the final design.
 
 RTL freeze is declared in runs/rtl_freeze.rst at commit f7f5c88, with one later change
 listed there. Every open item is listed in `signoff/pending` with its figure.
@@ -55,26 +48,26 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +7.4 ps (SS), hold +5.9 ps (FF), both modes, after 7 and 27 threshold-voltage swaps on the routed tile | signoff clb_tile_10 |
 | Tile clock tree | skew and latency reported | skew 32.5 ps, latency 214.9 ps (SS), port skew 21.7 ps | signoff clb_tile_10 |
-| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | routed top of run 33: sign-off's clocks check passes | signoff clb_fabric_5 (runs/top_route.rst) |
+| Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | routed top of run 35: sign-off's clocks check passes, port registers within 41.7 ps of the mean at SS, clock slew at most 34.5 ps at TT | signoff clb_fabric_6 (runs/top_route.rst) |
 | Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +7.3 ps, hold +4.9 ps after the stage's repair on global-route parasitics, 2,174 hold buffers after the tree and 253 at global route (tile_route_8's views) | top_route_31 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks; timed without wire parasitics (the fault traced in runs/checks.rst) | `make top-flat-timing` (top_place_10) |
-| Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup -31.5 ps and hold -16.8 ps (SS), hold -8.8 ps (FF); shift: setup -0.0 ps (SS), hold met; the misses are the top's own, as in its sign-off (open) | `make flat-timing-final` (flat_final_33b) |
-| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -84.4 ps (SS, 15 endpoints, tile 0's read data into the frame bus), hold -16.8 ps (SS) and -8.8 ps (FF, 27 endpoints) (open); the ECO met both in its session but did not finish routing (top_eco_33) | signoff clb_fabric_5 |
-| Top routing | no overflow, then GDS | global route 58 overflow after the stage's repair (first route 25), detailed route 0 violations after 20 passes; sign-off's routing check passes, LVS traces 6 shorts at the tiles' south pins (open) | top_route_31, top_route_33, signoff clb_fabric_5 |
+| Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup -7.9 ps and hold -9.8 ps (SS), hold -13.9 ps (FF); shift: hold -1.9 ps (FF), setup and hold met at SS; the misses are the top's own, as in its sign-off (open) | `make flat-timing-final` (flat_final_35) |
+| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -7.9 ps (SS, one endpoint), hold -9.8 ps (SS), -13.9 ps (FF, 18 endpoints) without the ECO (open); the ECO met both in its session but did not finish routing (top_eco_35) | signoff clb_fabric_6 |
+| Top routing | no overflow, then GDS | global route 0 overflow, detailed route 0 violations; sign-off's routing, LVS and DRC (184 of 920 windows) pass | top_route_35, top_route_35d, signoff clb_fabric_6 |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
 | Top size | the trial synthesis figure in the specification (Size) | 35,879 synthesised; size check passes at 33,248 without buffers and ties (at most 42,000) | `make top-synth` (top_place_10), size_top |
 | Tile utilisation | 52% at placement | 49.2% placed, 55.9% routed, 85.32 um square | tile_place_8, signoff clb_tile_9 |
-| SLVT share | at most 32% of cells | tile 19.7%, top 2.6%, fabric 17.0% of 276,295 cells | `make check-vt` (vt_33) |
+| SLVT share | at most 32% of cells | tile 19.7%, top 2.6%, fabric 17.0% of 275,843 cells | `make check-vt` (vt_35) |
 | Static IR drop, tile | 0.5% of the 3% budget | 0.322% (2.26 mV) at the workload's power, 6.86 mW | signoff clb_tile_9 |
-| Static IR drop, fabric | 3% at 1.25 times peak in every instance | final top of run 33 at the fabric bench's accumulate window: top grid 1.403% at peak, worst u_tile_3 0.930% at peak and 1.162% at 1.25 times peak with its own drop | `make top-ir` (top_ir_33) |
+| Static IR drop, fabric | 3% at 1.25 times peak in every instance | final top of run 35 at the fabric bench's accumulate window: top grid 1.261% at peak, worst u_tile_3 0.930% at peak and 1.162% at 1.25 times peak with its own drop | `make top-ir` (top_ir_35) |
 | Frame read latency | at most 5 cycles | 4 cycles on every read of all 11 runs (monitor in the probe build only) | `make bench-top-probe` (tb_latency_probe) |
 | Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup +5.4 ps at SS in func through 1,060 cut arcs, FF and shift met, after 27 swaps chosen with the loops opened | `make check-loops` (loop_timing_14; loop_timing_12: -49.3 ps) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in, both passing; top OPEN: 24 checks pass, drc (2 markers), lvs (6 shorts), slack, electrical and levels open | signoff clb_tile_10, clb_fabric_5 |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in, both passing; top FAIL on the lvs and drc pending rows, under which nothing fails (rows now removed), with slack, electrical and levels open; 24 checks pass | signoff clb_tile_10, clb_fabric_6 |
 
 ## Layout of the repository
 
