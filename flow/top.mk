@@ -171,16 +171,31 @@ TOP_ECO_HOLD ?= 1
 
 # Design repair in the ECO works on placement estimates, which read the long routed nets of
 # the top short: with a margin of 10% it left 1,160 pins over the slew limit, 771 of them scan
-# enable pins at up to 1.36 times the limit (top_eco_33). A margin of 30% covers that ratio.
+# enable pins at up to 1.36 times the limit (top_eco_33). A margin of 30% left 61 pins in the
+# ECO's session (top_eco_35), where the new nets had no wires yet.
 # Keeping the routed parasitics for it instead stopped with RSZ-0074, since the estimator then
 # builds trees from global routes that the repair's new nets do not have (top_eco_35t).
-TOP_ECO_SLEW_MARGIN ?= 30
+TOP_ECO_SLEW_MARGIN ?= 40
+
+# Against run 35's routed wires, the platform's estimate read the slew of the pins that miss at
+# sign-off 1.54 times too low at the median and 1.72 times at the 90th percentile; with M2's
+# wire, its resistance 1.3 times and its capacitance 1.1 times, 1.18 and 1.39 times (probe
+# slew_cal_35, on the parasitics of run clb_fabric_6). With that wire and a margin of 40%,
+# which covers a ratio of 1.67, design repair sees most of those pins.
+TOP_ECO_WIRE_RC ?= 0.0601 0.203
+
+# The detailed router's passes after the ECO, as many as the first route allows
+TOP_ECO_ROUTE_ITER ?= 20
+
+# hold margin of the ECO's repair, in ps: the router's changes move a few paths after it
+TOP_ECO_HOLD_MARGIN ?= 10
 
 top-eco:
 	test -f $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
 	ECO_SOURCES="$(TOP_ROOT)/flow/clb_fabric/pre_final.tcl $(TOP_ROOT)/flow/clb_fabric/adopt.tcl" ECO_UNCASE_PORTS=test_mode=0 \
 	  ECO_SETUP_ARGS=-skip_buffer_removal ECO_HOLD=$(TOP_ECO_HOLD) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  ECO_DESIGN_WIRE_RC="$(TOP_ECO_WIRE_RC)" ECO_ROUTE_ITER=$(TOP_ECO_ROUTE_ITER) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_4_eco.odb
 	test -f $(TOP_RESULTS)/5_4_eco.sdc

@@ -9,6 +9,8 @@
 #   ECO_SETUP_ARGS      further options of the timing repair
 #   ECO_SLEW_MARGIN=%   slew and capacitance margin of the design repair (default 10)
 #   ECO_UNCASE_PORTS    port=value items whose case analysis is lifted for design repair
+#   ECO_DESIGN_WIRE_RC  "R C": signal wire resistance (kohm/um) and capacitance (fF/um) of the
+#                       placement estimate that design repair works on (default the platform's)
 #   ECO_NEIGHBOUR_UM    reach round a changed cell whose cells' nets are routed again (0, off)
 #   ECO_LOG             the stage's log, read for the pins of DRT-1231 (LOG_DIR/5_4_eco.log)
 #   ECO_SWAP_ONLY=1     setup repair by threshold-voltage swaps alone, which keep every cell's
@@ -169,6 +171,16 @@ if {$hold} {
 # ECO_UNCASE_PORTS (port=value) lose their case for it: the tile's test_mode net, tied low
 # by the constraints, reached every module from the port unbuffered and made all 25 of the
 # tile's slew misses (run clb_tile_4).
+# The platform's signal wire (32 ohm/um, 0.173 fF/um) reads the top's routed nets short: the
+# pins over the slew limit at sign-off (1,220 in run clb_fabric_6, 1,032 of them scan enable
+# pins on buffers with 70 to 120 loads in boxes of 30 to 40 um) lie under it in the estimate.
+# ECO_DESIGN_WIRE_RC sets the estimate that design repair works on; the routed wires are read
+# again after it.
+if {[info exists ::env(ECO_DESIGN_WIRE_RC)] && $::env(ECO_DESIGN_WIRE_RC) ne ""} {
+  lassign $::env(ECO_DESIGN_WIRE_RC) wire_r wire_c
+  set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
+  note "design repair estimate: signal wires at $wire_r kohm/um and $wire_c fF/um"
+}
 estimate_parasitics -placement
 set uncase {}
 if {[info exists ::env(ECO_UNCASE_PORTS)]} { set uncase $::env(ECO_UNCASE_PORTS) }
