@@ -181,7 +181,10 @@ TOP_ECO_SLEW_MARGIN ?= 40
 # sign-off 1.54 times too low at the median and 1.72 times at the 90th percentile; with M2's
 # wire, its resistance 1.3 times and its capacitance 1.1 times, 1.18 and 1.39 times (probe
 # slew_cal_35, on the parasitics of run clb_fabric_6). With that wire and a margin of 40%,
-# which covers a ratio of 1.67, design repair sees most of those pins.
+# which covers a ratio of 1.67, design repair sees most of those pins. Design repair works
+# only on the nets that miss a limit with the routed wires, and the cells that it leaves alone
+# stay in place (eco.tcl): on every net it took 5,138 buffers and touched 16,192 nets, and the
+# incremental global route had not ended after 30 minutes (top_eco_35c).
 TOP_ECO_WIRE_RC ?= 0.0601 0.203
 
 # The detailed router's passes after the ECO, as many as the first route allows
@@ -196,6 +199,7 @@ top-eco:
 	ECO_SOURCES="$(TOP_ROOT)/flow/clb_fabric/pre_final.tcl $(TOP_ROOT)/flow/clb_fabric/adopt.tcl" ECO_UNCASE_PORTS=test_mode=0 \
 	  ECO_SETUP_ARGS=-skip_buffer_removal ECO_HOLD=$(TOP_ECO_HOLD) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  ECO_DESIGN_WIRE_RC="$(TOP_ECO_WIRE_RC)" ECO_ROUTE_ITER=$(TOP_ECO_ROUTE_ITER) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_DESIGN_TARGETED=1 ECO_LOCK_PLACED=1 \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_4_eco.odb
 	test -f $(TOP_RESULTS)/5_4_eco.sdc

@@ -6,18 +6,31 @@
 # Settings (environment):
 #   CAL_LIBS      Liberty files of one corner
 #   CAL_DB        the routed database
-#   CAL_SPEF      its extracted parasitics at that corner
+#   CAL_SPEF      its extracted parasitics at that corner; without it (an unrouted database),
+#                 only the pins over the limit under each trial's estimate are counted
 #   CAL_SDC       the mode's constraints
 #   CAL_TRIALS    list of {label R C} (kohm/um, fF/um); R empty for the platform's setting
 #   CAL_MARGINS   margins in percent
-foreach name {CAL_LIBS CAL_DB CAL_SPEF CAL_SDC CAL_TRIALS CAL_MARGINS} {
+foreach name {CAL_LIBS CAL_DB CAL_SDC CAL_TRIALS CAL_MARGINS} {
   if {![info exists ::env($name)]} { error "slew_calibration: $name is not set" }
 }
 foreach lib $::env(CAL_LIBS) { read_liberty $lib }
 read_db $::env(CAL_DB)
-read_spef $::env(CAL_SPEF)
 read_sdc $::env(CAL_SDC)
 set_propagated_clock [all_clocks]
+
+# placement estimates only
+if {![info exists ::env(CAL_SPEF)] || $::env(CAL_SPEF) eq ""} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach trial $::env(CAL_TRIALS) {
+    lassign $trial label r c
+    if {$r ne ""} { set_wire_rc -signal -resistance $r -capacitance $c }
+    estimate_parasitics -placement
+    puts "$label: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
+  }
+  exit 0
+}
+read_spef $::env(CAL_SPEF)
 
 proc over_limit {} {
   sta::redirect_string_begin

@@ -68,6 +68,13 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/tile_bands.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# Placement estimates read the slew of the top's routed nets 1.5 to 2 times short (probe
+# slew_cal_35), and run 35's scan enable buffers, repaired to the bare limit, drove 70 to 120
+# loads each at up to 418 ps routed. Design repair works to 60% of the limit, as in the tile.
+# With the calibrated wire, run 35's global route predicts 1,057 pins over the limit and run 36's
+# 104 (probe slew_pred_36).
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_top.tcl
 # Port buffers are named, since the smallest buffer that the libraries offer is the HB delay
 # cell freed for hold repair: top run 27 buffered 472 of its 526 ports with HB1xp67 and HB3xp67.
@@ -89,7 +96,9 @@ export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/pre_final.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
+# Run 35's stream skid paths met hold by 5 ps at global route and missed by 13.9 ps at FF
+# after detailed routing (clb_fabric_6).
+export HOLD_SLACK_MARGIN = 15
 # hold repair after the tree (repair.tcl)
 export TOP_REPAIR_HOLD ?= 1
 export SETUP_SLACK_MARGIN = 5

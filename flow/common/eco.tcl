@@ -11,6 +11,10 @@
 #   ECO_UNCASE_PORTS    port=value items whose case analysis is lifted for design repair
 #   ECO_DESIGN_WIRE_RC  "R C": signal wire resistance (kohm/um) and capacitance (fF/um) of the
 #                       placement estimate that design repair works on (default the platform's)
+#   ECO_DESIGN_TARGETED=1  design repair only on the nets that miss the slew or capacitance
+#                       limit with the routed wires (default 0: every net)
+#   ECO_LOCK_PLACED=1   unchanged cells stay where they are while the new and resized cells
+#                       are legalised (default 0)
 #   ECO_NEIGHBOUR_UM    reach round a changed cell whose cells' nets are routed again (0, off)
 #   ECO_LOG             the stage's log, read for the pins of DRT-1231 (LOG_DIR/5_4_eco.log)
 #   ECO_SWAP_ONLY=1     setup repair by threshold-voltage swaps alone, which keep every cell's
@@ -165,6 +169,27 @@ if {$hold} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose {*}$setup_args
 }
 
+# pins over a limit (-max_slew or -max_capacitance), as the timer reports them
+proc violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+# the net of a pin or port that the timer names
+proc violator_net {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} { return [get_nets -quiet -of_objects $pin] }
+  if {[get_ports -quiet $name] eq ""} { error "violator $name is neither a pin nor a port" }
+  return [get_nets -quiet $name]
+}
+
 # Design repair estimates wires and, on a routed database, reads none (EST-0027), so it
 # works on placement estimates here, and then the routed wires are read again over them.
 # A net under case analysis is left alone by design repair, so the ports named in
@@ -176,19 +201,46 @@ if {$hold} {
 # pins on buffers with 70 to 120 loads in boxes of 30 to 40 um) lie under it in the estimate.
 # ECO_DESIGN_WIRE_RC sets the estimate that design repair works on; the routed wires are read
 # again after it.
-if {[info exists ::env(ECO_DESIGN_WIRE_RC)] && $::env(ECO_DESIGN_WIRE_RC) ne ""} {
-  lassign $::env(ECO_DESIGN_WIRE_RC) wire_r wire_c
-  set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
-  note "design repair estimate: signal wires at $wire_r kohm/um and $wire_c fF/um"
-}
-estimate_parasitics -placement
+# With that estimate on every net, design repair at the top inserted 5,138 buffers in 3,210
+# nets, and the ECO touched 16,192 nets (top_eco_35c, stopped in its incremental global
+# route). ECO_DESIGN_TARGETED=1 leaves it only the nets that miss a limit with the routed
+# wires: every other net is marked do-not-touch while it runs.
 set uncase {}
 if {[info exists ::env(ECO_UNCASE_PORTS)]} { set uncase $::env(ECO_UNCASE_PORTS) }
 foreach item $uncase {
   lassign [split $item =] port value
   unset_case_analysis [get_ports $port]
 }
+set targeted [expr {[info exists ::env(ECO_DESIGN_TARGETED)] && $::env(ECO_DESIGN_TARGETED)}]
+set marked {}
+if {$targeted} {
+  set targets {}
+  foreach check {-max_slew -max_capacitance} {
+    foreach name [violators $check] {
+      set net [violator_net $name]
+      if {$net eq ""} { error "eco: no net at $name" }
+      set name [get_full_name $net]
+      set db_net [$block findNet $name]
+      if {$db_net eq "NULL"} { set db_net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+      if {$db_net eq "NULL"} { error "eco: net $name is not in the database" }
+      dict set targets [$db_net getName] 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [dict exists $targets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend marked $net
+  }
+  note "design repair on the [dict size $targets] nets that miss a limit with the routed wires; [llength $marked] nets held"
+}
+if {[info exists ::env(ECO_DESIGN_WIRE_RC)] && $::env(ECO_DESIGN_WIRE_RC) ne ""} {
+  lassign $::env(ECO_DESIGN_WIRE_RC) wire_r wire_c
+  set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
+  note "design repair estimate: signal wires at $wire_r kohm/um and $wire_c fF/um"
+}
+estimate_parasitics -placement
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+foreach net $marked { $net setDoNotTouch 0 }
 foreach item $uncase {
   lassign [split $item =] port value
   set_case_analysis $value [get_ports $port]
@@ -197,18 +249,7 @@ read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Each pin that still misses its slew limit gets its net's driver one size up, over at most
 # eight rounds. A driver with no larger size is only listed.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
+proc slew_violators {} { violators -max_slew }
 proc larger_master {master} {
   set name [$master getName]
   if {![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> base size flavour suffix]} { return "" }
@@ -237,13 +278,7 @@ for {set round 0} {$round < 8} {incr round} {
   set drivers {}
   foreach name $pins {
     note "slew: $name"
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      if {[get_ports -quiet $name] eq ""} { error "slew violator $name is neither a pin nor a port" }
-      set net [get_nets -quiet $name]
-    } else {
-      set net [get_nets -quiet -of_objects $pin]
-    }
+    set net [violator_net $name]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       dict set drivers [get_full_name [$driver instance]] 1
     }
@@ -265,7 +300,32 @@ for {set round 0} {$round < 8} {incr round} {
 }
 note "slew: $upsized drivers upsized"
 
-detailed_placement
+# The sky130 ECO notes of the sign-off's closing help: cells that the repair left alone are
+# locked while the new and resized cells are legalised, so that only those move. With the
+# whole design free, legalisation moved cells up to 46.3 um (top_eco_35c). Should the locked
+# legalisation fail, it is run again with every cell free.
+set lock [expr {[info exists ::env(ECO_LOCK_PLACED)] && $::env(ECO_LOCK_PLACED)}]
+set locked {}
+if {$lock} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name]} continue
+    lassign [dict get $insts_before $name] location orient master
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  note "legalisation: [llength $locked] unchanged cells locked"
+}
+if {[catch {detailed_placement} message]} {
+  if {!$lock} { error "eco: legalisation failed: $message" }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set locked {}
+  note "legalisation with the unchanged cells locked failed ($message); run again with every cell free"
+  detailed_placement
+}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # nets whose pins changed, moved or were resized, and nets that gained or lost pins
