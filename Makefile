@@ -69,10 +69,30 @@ ci:
 	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 # every level from a clean checkout, then the command and the project's own scripts
+# Each stage runs through scripts/stage.py, which skips it while build/stamps holds a stamp of
+# the same inputs and its outputs are unchanged. The outputs named are the databases and views
+# that later stages read or that are handed off, so the checks name none.
 signoff: signoff-tile signoff-top signoff-scripts
 
+STAGE := python3 scripts/stage.py
+
+# The stages of tile-back run one at a time, and its GDS is left out because tile-eco-swap
+# removes it.
 signoff-tile:
-	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-back tile-eco-swap tile-eco-loops tile-gds tile-views tile-signoff
+	$(STAGE) tile-synth --output $(TILE_DONE)/1_2_yosys.v -- $(MAKE) --no-print-directory tile-synth
+	$(STAGE) tile-floorplan --after tile-synth --output $(TILE_DONE)/2_floorplan.odb -- $(MAKE) --no-print-directory tile-floorplan
+	$(STAGE) tile-place --after tile-floorplan --output $(TILE_DONE)/3_place.odb -- $(MAKE) --no-print-directory tile-place
+	$(STAGE) tile-cts --after tile-place --output $(TILE_DONE)/4_cts.odb -- $(MAKE) --no-print-directory tile-cts
+	$(STAGE) tile-grt --after tile-cts --output $(TILE_DONE)/5_1_grt.odb -- $(MAKE) --no-print-directory tile-grt
+	$(STAGE) tile-route --after tile-grt --output $(TILE_DONE)/5_route.odb -- $(MAKE) --no-print-directory tile-route
+	$(STAGE) tile-final --after tile-route -- $(MAKE) --no-print-directory tile-final
+	$(STAGE) tile-eco-swap --after tile-final --output $(TILE_DONE)/5_4_eco.odb -- $(MAKE) --no-print-directory tile-eco-swap
+	$(STAGE) tile-eco-loops --after tile-eco-swap --output $(TILE_DONE)/6_final.odb --output $(TILE_DONE)/6_final.v \
+	  --output $(TILE_DONE)/6_final.spef -- $(MAKE) --no-print-directory tile-eco-loops
+	$(STAGE) tile-gds --after tile-eco-loops --output $(TILE_DONE)/6_final.gds -- $(MAKE) --no-print-directory tile-gds
+	$(STAGE) tile-views --after tile-gds $(foreach view,clb_tile.lef clb_tile_slow.lib clb_tile_typical.lib clb_tile_fast.lib,--output build/views/$(view)) \
+	  -- $(MAKE) --no-print-directory tile-views
+	$(STAGE) tile-signoff --after tile-views -- $(MAKE) --no-print-directory tile-signoff
 
 # the sign-off command alone, on the tile as built
 tile-signoff:
@@ -87,21 +107,34 @@ TILE_CI_CHECKS := $(TILE_CI_CHECKS),rebuilt,levels,goals,faults
 tile-signoff-ci:
 	signoff run signoff/clb_tile.toml --only $(TILE_CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/clb_tile_ci
 
+# The sign-off line starts with + so that make -n reports that stage as well.
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-grt TOP_THREADS=8
-	$(MAKE) --no-print-directory top-route top-final top-gds TOP_THREADS=12
-	signoff run signoff/clb_fabric.toml -j 8 --out $(SIGNOFF_OUT)/clb_fabric
+	$(STAGE) top-synth --after tile-signoff --output $(TOP_DONE)/1_2_yosys.v -- $(MAKE) --no-print-directory top-synth TOP_THREADS=8
+	$(STAGE) top-floorplan --after top-synth --output $(TOP_DONE)/2_floorplan.odb -- $(MAKE) --no-print-directory top-floorplan TOP_THREADS=8
+	$(STAGE) top-place --after top-floorplan --output $(TOP_DONE)/3_place.odb -- $(MAKE) --no-print-directory top-place TOP_THREADS=8
+	$(STAGE) top-cts --after top-place --output $(TOP_DONE)/4_cts.odb -- $(MAKE) --no-print-directory top-cts TOP_THREADS=8
+	$(STAGE) top-grt --after top-cts --output $(TOP_DONE)/5_1_grt.odb -- $(MAKE) --no-print-directory top-grt TOP_THREADS=8
+	$(STAGE) top-route --after top-grt --output $(TOP_DONE)/5_route.odb -- $(MAKE) --no-print-directory top-route TOP_THREADS=12
+	$(STAGE) top-eco --after top-route --output $(TOP_DONE)/6_final.odb --output $(TOP_DONE)/6_final.v \
+	  --output $(TOP_DONE)/6_final.spef -- $(MAKE) --no-print-directory top-eco TOP_THREADS=12
+	$(STAGE) top-gds --after top-eco --output $(TOP_DONE)/6_final.gds -- $(MAKE) --no-print-directory top-gds TOP_THREADS=12
+	+$(STAGE) top-signoff --after top-gds -- signoff run signoff/clb_fabric.toml -j 8 --out $(SIGNOFF_OUT)/clb_fabric
 
 TILE_DONE := build/tile/results/asap7/clb_tile/base
 TOP_DONE := build/top/results/asap7/clb_fabric/base
 
 signoff-scripts:
-	$(MAKE) --no-print-directory check-scan-tile SCAN_TILE=$(TILE_DONE)/6_final.odb
-	$(MAKE) --no-print-directory check-scan-top SCAN_TILE=$(TILE_DONE)/6_final.odb SCAN_TOP=$(TOP_DONE)/6_final.odb
-	$(MAKE) --no-print-directory check-vt check-clocks check-fourstate check-equiv-tile check-loops
-	$(MAKE) --no-print-directory flat-timing-final
-	$(MAKE) --no-print-directory top-ir
-	$(MAKE) --no-print-directory views
+	$(STAGE) check-scan-tile --after top-signoff -- $(MAKE) --no-print-directory check-scan-tile SCAN_TILE=$(TILE_DONE)/6_final.odb
+	$(STAGE) check-scan-top --after check-scan-tile -- \
+	  $(MAKE) --no-print-directory check-scan-top SCAN_TILE=$(TILE_DONE)/6_final.odb SCAN_TOP=$(TOP_DONE)/6_final.odb
+	$(STAGE) check-vt --after check-scan-top -- $(MAKE) --no-print-directory check-vt
+	$(STAGE) check-clocks --after check-vt -- $(MAKE) --no-print-directory check-clocks
+	$(STAGE) check-fourstate --after check-clocks -- $(MAKE) --no-print-directory check-fourstate
+	$(STAGE) check-equiv-tile --after check-fourstate -- $(MAKE) --no-print-directory check-equiv-tile
+	$(STAGE) check-loops --after check-equiv-tile -- $(MAKE) --no-print-directory check-loops
+	$(STAGE) flat-timing-final --after check-loops -- $(MAKE) --no-print-directory flat-timing-final
+	$(STAGE) top-ir --after flat-timing-final --output build/top/ir/ir_report.txt -- $(MAKE) --no-print-directory top-ir
+	$(STAGE) views --after top-ir --output $(HANDOFF)/MANIFEST.txt -- $(MAKE) --no-print-directory views
 
 # both levels' final netlists flat, each instance with the tile's extracted parasitics
 flat-timing-final:

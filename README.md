@@ -116,6 +116,19 @@ the tile's equivalence of the routing outputs (`make check-equiv-tile`).
     make model            # Murphi models of the frame engine
     make signoff          # every level, then the sign-off command
 
+`make signoff` can be stopped at any point and started again. Each of its stages runs through
+`scripts/stage.py`, which writes a stamp in `build/stamps` once the stage has ended with exit
+0 and its outputs exist. The stamp's key covers the stage's command and the make variables
+given on the command line, the content of the tracked files under `rtl/`, `flow/`,
+`constraints/`, `scripts/`, `signoff/`, `designs/` and `tb/` and of the Makefile, the versions
+of the tools with the content of the OpenROAD-flow-scripts flow, and the stamp of the stage
+before. A stage is skipped while its key is unchanged and its outputs still have the recorded
+SHA-256, so a fresh checkout with the same content goes on after the last finished stage.
+Edits to `doc/`, `runs/` and this file rerun nothing, while any other change to a tracked
+source reruns every stage from tile synthesis. `make -n signoff` tells for each stage whether
+it would run, without running any, and removing `build/stamps` starts the sign-off afresh. The
+targets run by hand neither read nor write stamps.
+
 CI runs `.ci/run`: both levels' function checks, the coverage measurement and its
 self-test, the tile flow through placement, the floorplan and scan checks, the tile views,
 top synthesis, the four-state check and `signoff run --early` on both levels. The tile's
