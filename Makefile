@@ -116,7 +116,7 @@ signoff-top: signoff-tile
 	$(STAGE) top-grt --after top-cts --output $(TOP_DONE)/5_1_grt.odb -- $(MAKE) --no-print-directory top-grt TOP_THREADS=8
 	$(STAGE) top-route --after top-grt --output $(TOP_DONE)/5_route.odb -- $(MAKE) --no-print-directory top-route TOP_THREADS=12
 	$(STAGE) top-eco --after top-route --output $(TOP_DONE)/6_final.odb --output $(TOP_DONE)/6_final.v \
-	  --output $(TOP_DONE)/6_final.spef -- $(MAKE) --no-print-directory top-eco TOP_THREADS=12
+	  --output $(TOP_DONE)/6_final.spef -- $(MAKE) --no-print-directory top-eco TOP_THREADS=8
 	$(STAGE) top-gds --after top-eco --output $(TOP_DONE)/6_final.gds -- $(MAKE) --no-print-directory top-gds TOP_THREADS=12
 	+$(STAGE) top-signoff --after top-gds -- signoff run signoff/clb_fabric.toml -j 8 --out $(SIGNOFF_OUT)/clb_fabric
 

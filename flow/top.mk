@@ -23,7 +23,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 TOP_PLACE_FROM ?= 3_1_place_gp_skip_io
 
-.PHONY: top-cts top-grt top-route top-final top-eco top-gds top-back
+.PHONY: top-cts top-grt top-route top-final top-eco top-eco-reroute top-gds top-back
 .PHONY: top-synth top-floorplan top-place top-report top-sources top-flat-timing top-ir
 
 # synthesis always starts afresh, since the flow does not track its hook scripts
@@ -161,10 +161,8 @@ top-final:
 
 # ECO on the routed database (flow/common/eco.tcl), then the final database and report
 # from its result, in place of top-final. The stage fails without the database and
-# constraints that it writes. It is not yet part of top-back or make signoff, since it has not
-# yet finished on a routed top: on top run 33 its detailed routing stopped with DRT-1231, and on
-# run 35, with the neighbours' nets routed again, its first pass left 67,849 violations before
-# the kernel ended it out of memory beside sign-off (top_eco_35).
+# constraints that it writes. make signoff runs it in place of top-final. Its detailed routing
+# peaked at 44.2 GB with 12 threads (top_eco_35d), so nothing else large may run beside it.
 # Buffer removal is left out of the setup repair: on top run 33 it stopped with a segmentation
 # fault in rsz::Resizer::stitchTrees, reached from UnbufferMove, after 58 passes.
 TOP_ECO_HOLD ?= 1
@@ -193,16 +191,35 @@ TOP_ECO_ROUTE_ITER ?= 20
 # hold margin of the ECO's repair, in ps: the router's changes move a few paths after it
 TOP_ECO_HOLD_MARGIN ?= 10
 
+# rounds that route again the nets at the violations that the ECO's routing leaves
+TOP_ECO_REROUTE_ROUNDS ?= 1
+
 top-eco:
 	test -f $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
 	ECO_SOURCES="$(TOP_ROOT)/flow/clb_fabric/pre_final.tcl $(TOP_ROOT)/flow/clb_fabric/adopt.tcl" ECO_UNCASE_PORTS=test_mode=0 \
 	  ECO_SETUP_ARGS=-skip_buffer_removal ECO_HOLD=$(TOP_ECO_HOLD) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  ECO_DESIGN_WIRE_RC="$(TOP_ECO_WIRE_RC)" ECO_ROUTE_ITER=$(TOP_ECO_ROUTE_ITER) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_DESIGN_TARGETED=1 ECO_LOCK_PLACED=1 \
+	  ECO_DESIGN_TARGETED=1 ECO_LOCK_PLACED=1 ECO_REROUTE_ROUNDS=$(TOP_ECO_REROUTE_ROUNDS) \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_4_eco.odb
 	test -f $(TOP_RESULTS)/5_4_eco.sdc
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_MAKE) do-6_final.sdc do-6_report
+
+# The ECO's routing left 40 violations after 20 passes on run 35 (top_eco_35d), where new
+# cells stand among locked ones. This stage routes those nets again on the ECO's database,
+# with the nets of the cells within 2 um, after the drivers of pins still over the slew limit
+# have gone one size up.
+TOP_ECO_REROUTE_ITER ?= 10
+
+top-eco-reroute:
+	test -f $(TOP_RESULTS)/5_4_eco.odb
+	test -f $(TOP_RESULTS)/5_4_eco.spef
+	ECO_SOURCES="$(TOP_ROOT)/flow/clb_fabric/pre_final.tcl $(TOP_ROOT)/flow/clb_fabric/adopt.tcl" \
+	  ECO_REROUTE=1 ECO_REROUTE_ROUNDS=1 ECO_LOCK_PLACED=1 ECO_ROUTE_ITER=$(TOP_ECO_REROUTE_ITER) \
+	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP_MAKE) do-6_final.sdc do-6_report

@@ -17,6 +17,9 @@
 #                       are legalised (default 0)
 #   ECO_NEIGHBOUR_UM    reach round a changed cell whose cells' nets are routed again (0, off)
 #   ECO_LOG             the stage's log, read for the pins of DRT-1231 (LOG_DIR/5_4_eco.log)
+#   ECO_REROUTE_ROUNDS=N  rounds that route again the nets at each violation that detailed
+#                       routing left, with the nets of the cells within ECO_REROUTE_UM (2) of it
+#   ECO_REROUTE=1       those rounds alone, on the stage's own 5_4_eco.odb, which is rewritten
 #   ECO_SWAP_ONLY=1     setup repair by threshold-voltage swaps alone, which keep every cell's
 #                       footprint and pins: the swaps are written to 5_4_eco_swaps.txt for
 #                       eco_swap_apply.tcl, and no wire is touched
@@ -27,7 +30,12 @@
 # clb_tile_4).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+if {$reroute} {
+  load_design 5_4_eco.odb 5_4_eco.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ECO_SOURCES)]} {
   foreach file $::env(ECO_SOURCES) { source $file }
@@ -37,7 +45,7 @@ set block [ord::get_db_block]
 set hold [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITER)] ? $::env(ECO_ROUTE_ITER) : 10}]
-set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+set report [open $::env(REPORTS_DIR)/[expr {$reroute ? "5_4_eco_reroute.txt" : "5_4_eco.txt"}] w]
 proc note {line} {
   puts $::report $line
   puts "eco: $line"
@@ -97,6 +105,277 @@ proc signature {} {
     dict set nets [$net getName] [list [llength [$net getITerms]] [llength [$net getBTerms]]]
   }
   list $insts $nets
+}
+
+# cells by 5 um bins, for the searches round a point
+proc cell_bins {} {
+  if {[info exists ::cell_bins]} { return $::cell_bins }
+  set ::cell_bins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / 5000}]} {$i <= [$box xMax] / 5000} {incr i} {
+      for {set j [expr {[$box yMin] / 5000}]} {$j <= [$box yMax] / 5000} {incr j} {
+        dict lappend ::cell_bins "$i,$j" $inst
+      }
+    }
+  }
+  return $::cell_bins
+}
+proc cells_in_box {x0 y0 x1 y1} {
+  set bins [cell_bins]
+  set found {}
+  for {set i [expr {$x0 / 5000}]} {$i <= $x1 / 5000} {incr i} {
+    for {set j [expr {$y0 / 5000}]} {$j <= $y1 / 5000} {incr j} {
+      if {![dict exists $bins "$i,$j"]} continue
+      foreach inst [dict get $bins "$i,$j"] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        dict set found $inst 1
+      }
+    }
+  }
+  dict keys $found
+}
+
+# pins over a limit (-max_slew or -max_capacitance), as the timer reports them
+proc violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# the net of a pin or port that the timer names
+proc violator_net {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} { return [get_nets -quiet -of_objects $pin] }
+  if {[get_ports -quiet $name] eq ""} { error "violator $name is neither a pin nor a port" }
+  return [get_nets -quiet $name]
+}
+
+# Each pin that still misses its slew limit gets its net's driver one size up, over at most
+# eight rounds. A driver with no larger size is only listed.
+proc slew_violators {} { violators -max_slew }
+
+proc larger_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> base size flavour suffix]} { return "" }
+  set own [string map {p .} $size]
+  set best ""
+  set best_size 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      if {![regexp "^[string map {. \\.} $base]x(\[0-9p\]+)(f?)_$suffix\$" $other_name -> other_size]} continue
+      set value [string map {p .} $other_size]
+      if {$value > $own && $value < $best_size && [get_lib_cells -quiet */$other_name] ne ""
+          && ![get_property [lindex [get_lib_cells */$other_name] 0] dont_use]} {
+        set best $other
+        set best_size $value
+      }
+    }
+  }
+  return $best
+}
+
+proc upsize_for_slew {} {
+  set upsized 0
+  for {set round 0} {$round < 8} {incr round} {
+    set pins [slew_violators]
+    note "slew round $round: [llength $pins] pins over the limit"
+    if {[llength $pins] == 0} break
+    set drivers {}
+    foreach name $pins {
+      note "slew: $name"
+      set net [violator_net $name]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [$driver instance]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set master [$inst getMaster]
+      set larger [larger_master $master]
+      if {$larger eq ""} {
+        note "slew: $name ([$master getName]) has no larger size"
+        continue
+      }
+      replace_cell $name [$larger getName]
+      incr changed
+    }
+    incr upsized $changed
+    if {$changed == 0} break
+  }
+  note "slew: $upsized drivers upsized"
+}
+
+proc legalise {insts_before} {
+  set lock [expr {[info exists ::env(ECO_LOCK_PLACED)] && $::env(ECO_LOCK_PLACED)}]
+  set locked {}
+  if {$lock} {
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $insts_before $name]} continue
+      lassign [dict get $insts_before $name] location orient master
+      if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    note "legalisation: [llength $locked] unchanged cells locked"
+  }
+  if {[catch {detailed_placement} message]} {
+    if {!$lock} { error "eco: legalisation failed: $message" }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set locked {}
+    note "legalisation with the unchanged cells locked failed ($message); run again with every cell free"
+    detailed_placement
+  }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+proc neighbour_nets {changed reach} {
+  set nets {}
+  foreach name $changed {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set row [$box getDY]
+    foreach other [cells_in_box [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row + 1}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row - 1}]] {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+      }
+    }
+  }
+  dict keys $nets
+}
+
+# markers of the detailed router's report, as {nets x0 y0 x1 y1} in database units
+proc drc_markers {} {
+  set file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  if {![file exists $file]} { error "eco: detailed routing wrote no violation report" }
+  set input [open $file]
+  set lines [split [read $input] \n]
+  close $input
+  set unit [$::block getDbUnitsPerMicron]
+  set markers {}
+  set nets {}
+  foreach line $lines {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap item [regexp -all -inline {net:\S+} $sources] { string range $item 4 end }]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [list $nets [expr {round($x0 * $unit)}] [expr {round($y0 * $unit)}] \
+        [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}]]
+      set nets {}
+    } elseif {[string match "violation type:*" $line] || [string trim $line] eq ""} {
+      continue
+    } else {
+      error "eco: unread line in the violation report: $line"
+    }
+  }
+  return $markers
+}
+
+# The stubborn violations of an ECO's routing lay where new cells had gone in beside locked
+# ones. Each round routes again the nets at every marker and the nets of the cells within
+# ECO_REROUTE_UM of it, and returns the violations left.
+proc reroute_round {round {nets {}}} {
+  set reach [expr {round([expr {[info exists ::env(ECO_REROUTE_UM)] ? $::env(ECO_REROUTE_UM) : 2}] \
+    * [$::block getDbUnitsPerMicron])}]
+  set markers [drc_markers]
+  foreach marker $markers {
+    lassign $marker names x0 y0 x1 y1
+    foreach name $names { dict set nets $name 1 }
+    foreach inst [cells_in_box [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+      }
+    }
+  }
+  global_route -start_incremental
+  set removed 0
+  foreach name [dict keys $nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "eco: the violation report names net $name, which is not in the database" }
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  global_route -end_incremental -allow_congestion
+  foreach net [$::block getNets] {
+    if {[dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+  }
+  note "reroute round $round: [llength $markers] violations, [dict size $nets] nets at them and at resized cells, $removed wires removed"
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $::route_iterations -verbose 1} message]} {
+    error "eco: detailed routing stopped in reroute round $round: $message"
+  }
+  llength [drc_markers]
+}
+
+proc reroute_rounds {violations {nets {}}} {
+  unset -nocomplain ::cell_bins
+  set rounds [expr {[info exists ::env(ECO_REROUTE_ROUNDS)] ? $::env(ECO_REROUTE_ROUNDS) : 0}]
+  for {set round 1} {$round <= $rounds && ($violations > 0 || [dict size $nets] > 0)} {incr round} {
+    set violations [reroute_round $round $nets]
+    set nets {}
+  }
+  return $violations
+}
+
+# fill, parasitics and the stage's database
+proc finish {violations} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  note "detailed routing: $violations violations after $::route_iterations passes at most"
+  extract 5_4_eco
+  timing_note "after the ECO"
+  close $::report
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+}
+
+if {$reroute} {
+  if {[info exists ::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+  }
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc_before_reroute.rpt
+  set violations [llength [drc_markers]]
+  note "reroute: $violations violations in the stage's report"
+  remove_fillers
+
+  # drivers of the pins still over the slew limit one size up, then their nets routed again
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  lassign [signature] insts_before nets_before
+  upsize_for_slew
+  legalise $insts_before
+  lassign [signature] insts_after nets_after
+  set resized {}
+  dict for {name shape} $insts_after {
+    if {[dict get $insts_before $name] eq $shape} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set resized [$net getName] 1 }
+    }
+  }
+  note "reroute: [dict size $resized] nets at resized or moved cells"
+  finish [reroute_rounds $violations $resized]
+  exit 0
 }
 
 extract 5_4_eco_before
@@ -169,26 +448,6 @@ if {$hold} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose {*}$setup_args
 }
 
-# pins over a limit (-max_slew or -max_capacitance), as the timer reports them
-proc violators {check} {
-  sta::redirect_string_begin
-  report_check_types $check -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-# the net of a pin or port that the timer names
-proc violator_net {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} { return [get_nets -quiet -of_objects $pin] }
-  if {[get_ports -quiet $name] eq ""} { error "violator $name is neither a pin nor a port" }
-  return [get_nets -quiet $name]
-}
 
 # Design repair estimates wires and, on a routed database, reads none (EST-0027), so it
 # works on placement estimates here, and then the routed wires are read again over them.
@@ -247,85 +506,13 @@ foreach item $uncase {
 }
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-# Each pin that still misses its slew limit gets its net's driver one size up, over at most
-# eight rounds. A driver with no larger size is only listed.
-proc slew_violators {} { violators -max_slew }
-proc larger_master {master} {
-  set name [$master getName]
-  if {![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> base size flavour suffix]} { return "" }
-  set own [string map {p .} $size]
-  set best ""
-  set best_size 1e9
-  foreach lib [[ord::get_db] getLibs] {
-    foreach other [$lib getMasters] {
-      set other_name [$other getName]
-      if {![regexp "^[string map {. \\.} $base]x(\[0-9p\]+)(f?)_$suffix\$" $other_name -> other_size]} continue
-      set value [string map {p .} $other_size]
-      if {$value > $own && $value < $best_size && [get_lib_cells -quiet */$other_name] ne ""
-          && ![get_property [lindex [get_lib_cells */$other_name] 0] dont_use]} {
-        set best $other
-        set best_size $value
-      }
-    }
-  }
-  return $best
-}
-set upsized 0
-for {set round 0} {$round < 8} {incr round} {
-  set pins [slew_violators]
-  note "slew round $round: [llength $pins] pins over the limit"
-  if {[llength $pins] == 0} break
-  set drivers {}
-  foreach name $pins {
-    note "slew: $name"
-    set net [violator_net $name]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      dict set drivers [get_full_name [$driver instance]] 1
-    }
-  }
-  set changed 0
-  foreach name [dict keys $drivers] {
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    set master [$inst getMaster]
-    set larger [larger_master $master]
-    if {$larger eq ""} {
-      note "slew: $name ([$master getName]) has no larger size"
-      continue
-    }
-    replace_cell $name [$larger getName]
-    incr changed
-  }
-  incr upsized $changed
-  if {$changed == 0} break
-}
-note "slew: $upsized drivers upsized"
+upsize_for_slew
 
 # The sky130 ECO notes of the sign-off's closing help: cells that the repair left alone are
 # locked while the new and resized cells are legalised, so that only those move. With the
 # whole design free, legalisation moved cells up to 46.3 um (top_eco_35c). Should the locked
 # legalisation fail, it is run again with every cell free.
-set lock [expr {[info exists ::env(ECO_LOCK_PLACED)] && $::env(ECO_LOCK_PLACED)}]
-set locked {}
-if {$lock} {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $insts_before $name]} continue
-    lassign [dict get $insts_before $name] location orient master
-    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  note "legalisation: [llength $locked] unchanged cells locked"
-}
-if {[catch {detailed_placement} message]} {
-  if {!$lock} { error "eco: legalisation failed: $message" }
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  set locked {}
-  note "legalisation with the unchanged cells locked failed ($message); run again with every cell free"
-  detailed_placement
-}
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalise $insts_before
 check_placement -verbose
 
 # nets whose pins changed, moved or were resized, and nets that gained or lost pins
@@ -348,41 +535,6 @@ dict for {name pins} $nets_after {
 # and the rows beside it. It is off by default: at 1.0 um on the top it added 8,009 nets to
 # the 2,564 touched, and the first routing pass left 67,849 violations (top_eco_35), against
 # 26,111 for the whole top. The retry below takes only the cells that the router names.
-proc neighbour_nets {changed reach} {
-  set bin 5000
-  set grid {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
-      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
-        dict lappend grid "$i,$j" $inst
-      }
-    }
-  }
-  set nets {}
-  foreach name $changed {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    set row [$box getDY]
-    lassign [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row}]] x0 y0 x1 y1
-    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-        if {![dict exists $grid "$i,$j"]} continue
-        foreach other [dict get $grid "$i,$j"] {
-          set obox [$other getBBox]
-          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} continue
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
-          }
-        }
-      }
-    }
-  }
-  dict keys $nets
-}
 set reach [expr {round([expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 0}] * [$block getDbUnitsPerMicron])}]
 set changed {}
 dict for {name shape} $insts_after {
@@ -466,25 +618,6 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   }
   note "detailed routing attempt $attempt stopped with DRT-1231 at [join $failed {, }]: $removed more wires removed"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
-  set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type:*" $line]} { incr violations }
-  }
-  close $drc
-} else {
-  error "detailed routing wrote no violation report"
-}
-note "detailed routing: $violations violations after $route_iterations passes at most"
-
-extract 5_4_eco
-timing_note "after the ECO"
-close $report
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+set violations [llength [drc_markers]]
+note "detailed routing: $violations violations before the reroute rounds"
+finish [reroute_rounds $violations]

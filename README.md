@@ -107,7 +107,8 @@ the tile's equivalence of the routing outputs (`make check-equiv-tile`).
     make tile-eco         # ECO on the routed tile, in place of tile-final (its route did not converge)
     make tile-eco-swap    # threshold-voltage swaps on the routed tile, no wire touched
     make tile-eco-loops   # swaps for the paths through the configurable loops, chosen with them opened
-    make top-eco          # ECO on the routed top, in place of top-final (not yet run)
+    make top-eco          # ECO on the routed top, in place of top-final
+    make top-eco-reroute  # the ECO's routing violations routed again, with slew upsizing
     make coverage         # line and branch coverage of the RTL by every bench run
     make bench-top-probe  # the fabric bench with the frame read latency monitor
     make check-loops      # the routed tile timed with every breakpoint opened
