@@ -281,18 +281,20 @@ pin.
 Open items
 ----------
 
-The design is not signed off. Sign-off of the top (clb_fabric_6, top run 35 without the
-ECO) ends open on the first two items below and on its tile, and passes LVS and DRC, the
-latter on the 184 of the die's 920 windows that the command drew. The tile's sign-off
-(clb_tile_10) keeps the last two items open as tool limitations.
+The design is not signed off. The hand-off views come from top run 35 without the ECO, whose
+sign-off (clb_fabric_6) passes LVS and DRC, the latter on the 184 of the die's 920 windows that
+the command drew, and leaves slack and slew open. The tile's sign-off (clb_tile_10) keeps the
+last two items open as tool limitations.
 
-- Top setup misses by 7.9 ps at SS in func on one endpoint, and hold by 9.8 ps at SS,
-  5.8 ps at TT and 13.9 ps at FF on 2, 2 and 18 endpoints in both modes (clb_fabric_6). The
-  ECO that met both in its session (+8.5 and +5.0 ps) has not finished its detailed routing
-  (top_eco_33, top_eco_35).
-- 1,220 pins of the top are over the slew limit at SS (396 at TT, 447 at FF, worst 418 ps),
-  1,032 of them scan enable pins of flops and clock gates, and 2 drivers are over the
-  capacitance limit (worst 29.0 fF against 23.0 fF) in clb_fabric_6.
+- Without the ECO, top setup misses by 7.9 ps at SS in func on one endpoint, and hold by
+  9.8 ps at SS, 5.8 ps at TT and 13.9 ps at FF on 2, 2 and 18 endpoints in both modes
+  (clb_fabric_6). After the ECO, sign-off's timing meets setup (+6.1 ps at SS) and hold
+  (+8.0 ps at FF) in both modes at every corner (clb_fabric_7p), but the ECO's routing leaves
+  40 violations, 23 of them shorts, so its database is not yet handed off.
+- Without the ECO, 1,220 pins of the top are over the slew limit at SS (worst 418 ps), 1,032
+  of them scan enable pins, and 2 drivers are over the capacitance limit (clb_fabric_6).
+  After the ECO, 45 pins are over at SS (worst 607.6 ps on one net) and one driver at
+  23.45 fF against 23.04 fF (clb_fabric_7p).
 - Timed flat from both final netlists with their SPEF, one corner a session, the fabric
   misses setup by 7.9 ps and hold by 9.8 ps at SS and hold by 13.9 ps at FF in func, and
   hold by 1.9 ps at FF in shift (flat_final_35). The func misses are the top's own paths,

@@ -260,6 +260,21 @@ proc neighbour_nets {changed reach} {
   dict keys $nets
 }
 
+# A net's wire is removed inside an incremental global route. Removing the wire alone leaves
+# the net clean for the global router, which then gives it no new guides, and the detailed
+# router left 2,670 such nets unrouted (top_eco_35e). One of its pins is therefore connected
+# again first, which marks the net dirty.
+proc unroute {net} {
+  if {[$net getWire] eq "NULL"} { return 0 }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
 # markers of the detailed router's report, as {nets x0 y0 x1 y1} in database units
 proc drc_markers {} {
   set file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
@@ -308,9 +323,8 @@ proc reroute_round {round {nets {}}} {
   foreach name [dict keys $nets] {
     set net [$::block findNet $name]
     if {$net eq "NULL"} { error "eco: the violation report names net $name, which is not in the database" }
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr removed [unroute $net]
   }
   global_route -end_incremental -allow_congestion
   foreach net [$::block getNets] {
@@ -337,6 +351,12 @@ proc reroute_rounds {violations {nets {}}} {
 
 # fill, parasitics and the stage's database
 proc finish {violations} {
+  set open 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
+  }
+  if {$open > 0} { error "eco: $open nets with two or more pins are left without wires" }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
@@ -551,11 +571,7 @@ set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+  incr destroyed [unroute $net]
 }
 set added 0
 dict for {name shape} $insts_after {
@@ -607,9 +623,8 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   foreach name $more {
     dict set touched $name 1
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    incr removed [unroute $net]
   }
   global_route -end_incremental -allow_congestion
   foreach net [$block getNets] {

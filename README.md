@@ -10,34 +10,30 @@ two full adders on a carry chain, four registers) behind one-hot crossbars, conf
 
 ![routed tile](runs/clb_tile_routed.png)
 
-The routed top with its eight tiles (run 35, M7 in pink over the tiles, M6 in the bands and
-channels) is in runs/clb_fabric_routed.png.
+The routed top with its eight tiles (run 35 after the ECO, M7 in pink over the tiles, M6 in
+the bands and channels) is in runs/clb_fabric_routed.png.
 
-The design is **not signed off**. The top was placed and routed again with the tile abstract
-that covers the pin nets' own wiring in the pin windows (top run 35) and signed off without
-the ECO as run clb_fabric_6 (SIGNOFF FAIL, recorded). LVS and DRC found nothing under their
-pending rows, which are now removed, so the verdict is FAIL only on those two rows: slack,
-slew and the tile's level stay open, each with its row in `signoff/pending`. Since the last
-landing:
+The design is **not signed off**. The last whole sign-off of the top is clb_fabric_6 (top run
+35 without the ECO, recorded), which failed only on two pending rows that had nothing left
+under them and were then removed. Since the last landing:
 
-- Top run 35 reached global route with no overflow (first route and after the stage's
-  repair) and setup +31.3 ps, and detailed routing ended with no violation in 2 h 08 min, with
-  8.5% less wire than run 33 (top_route_35, top_route_35d).
-- Sign-off of run 35 passes 24 checks, LVS and DRC among them (DRC on 184 of the die's 920
-  windows, as the command draws them). It misses setup by 7.9 ps at SS on one endpoint, hold
-  by up to 13.9 ps at FF on 18 endpoints, and 1,220 pins are over the slew limit at SS
-  (clb_fabric_6, against -84.4 ps, -16.8 ps and 1,179 for run 33).
-- The routed-top ECO met setup and hold in its session again (+8.5 and +5.0 ps, top_eco_35),
-  but it has not finished routing on a routed top. With the nets beside the changed cells
-  routed again, its first pass left 67,849 violations, so that setting is now off and the ECO
-  routes again only the cells that DRT-1231 names. `make signoff` takes the final stage without
-  the ECO until it has finished once.
-- Flat timing had been run without wire parasitics: with both corners in one session,
-  `read_spef -corner` annotated no net. `scripts/flat_timing.tcl` now times one corner a
-  session and fails on any driver with loads but no parasitics, and its hold figures now equal
-  the top's sign-off (flat_final_33b, flat_final_35).
-- `make views` hands off 20 files, now with the breakpoint table beside the hop table
-  (views_35), and the integration notes describe the final design.
+- The ECO on the routed top finished for the first time (top_eco_35d). Design repair now
+  works only on the nets that miss a limit with the routed wires, on a wire estimate
+  calibrated to the top's routed slews (probe slew_cal_35), and the cells it leaves alone stay
+  locked. Sign-off's timing checks on its database (clb_fabric_7p, partial) pass every setup
+  and hold item: setup +6.1 ps at SS, hold +8.0 ps at FF, against -7.9 and -13.9 ps before.
+  Pins over the slew limit fell from 1,220 to 45 at SS. Its routing left 40 violations, 23 of
+  them shorts, so routing fails, and DRC and LVS have not been judged on that database.
+- A reroute of those 40 spots took them to one violation, but left 2,670 nets without
+  wires, so that database is void (clb_fabric_7r). Their wires had been removed without
+  marking the nets for the global router. The ECO now does so and stops on any net left
+  without a wire, and that change has not been run yet.
+- The top's flow now repairs to 60% of the slew limit and to a hold margin of 15 ps. At
+  global route this predicts 104 pins over the slew limit after routing against 1,057 for run
+  35 (top_route_36, slew_pred_36). Run 36 has not been detail-routed.
+- `make signoff` runs the ECO in place of the final stage, and can be stopped and started
+  again: each stage is stamped with the content of its inputs (`scripts/stage.py`). It also
+  builds the tile's GDS after the swaps again, which it had skipped.
 
 RTL freeze is declared in runs/rtl_freeze.rst at commit f7f5c88, with one later change
 listed there. Every open item is listed in `signoff/pending` with its figure.
@@ -53,8 +49,8 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks; timed without wire parasitics (the fault traced in runs/checks.rst) | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup -7.9 ps and hold -9.8 ps (SS), hold -13.9 ps (FF); shift: hold -1.9 ps (FF), setup and hold met at SS; the misses are the top's own, as in its sign-off (open) | `make flat-timing-final` (flat_final_35) |
-| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | setup -7.9 ps (SS, one endpoint), hold -9.8 ps (SS), -13.9 ps (FF, 18 endpoints) without the ECO (open); the ECO met both in its session but did not finish routing (top_eco_35) | signoff clb_fabric_6 |
-| Top routing | no overflow, then GDS | global route 0 overflow, detailed route 0 violations; sign-off's routing, LVS and DRC (184 of 920 windows) pass | top_route_35, top_route_35d, signoff clb_fabric_6 |
+| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | with the ECO: setup +6.1 ps (SS, func), hold +8.0 ps (FF), every mode and corner met (routing still open, see below); without it setup -7.9 ps and hold -13.9 ps | signoff clb_fabric_7p (partial), clb_fabric_6 |
+| Top routing | no overflow, then GDS | global route 0 overflow, detailed route 0 violations, and sign-off's routing, LVS and DRC (184 of 920 windows) pass without the ECO; the ECO's routing leaves 40 violations, 23 of them shorts (open) | top_route_35d, signoff clb_fabric_6, clb_fabric_7p |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
@@ -67,7 +63,7 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup +5.4 ps at SS in func through 1,060 cut arcs, FF and shift met, after 27 swaps chosen with the loops opened | `make check-loops` (loop_timing_14; loop_timing_12: -49.3 ps) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in, both passing; top FAIL on the lvs and drc pending rows, under which nothing fails (rows now removed), with slack, electrical and levels open; 24 checks pass | signoff clb_tile_10, clb_fabric_6 |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in, both passing; top without the ECO FAIL on the lvs and drc pending rows, under which nothing fails (rows now removed), with slack, electrical and levels open, 24 checks pass; top with the ECO (timing and layout checks only) passes slack, clocks, parasitics and placement, with routing (40 violations) and electrical (45 slew pins, 1 capacitance) open | signoff clb_tile_10, clb_fabric_6, clb_fabric_7p |
 
 ## Layout of the repository
 
