@@ -290,7 +290,10 @@ last two items open as tool limitations.
   9.8 ps at SS, 5.8 ps at TT and 13.9 ps at FF on 2, 2 and 18 endpoints in both modes
   (clb_fabric_6). After the ECO, sign-off's timing meets setup (+6.1 ps at SS) and hold
   (+8.0 ps at FF) in both modes at every corner (clb_fabric_7p), but the ECO's routing leaves
-  40 violations, 23 of them shorts, so its database is not yet handed off.
+  40 violations, 23 of them shorts, so its database is not yet handed off. Timed flat, that
+  database misses setup by 147.4 ps at SS into the frame write data pins of tiles 6 and 7,
+  whose slew the tile's timing view does not limit (flat_final_35e). An integrator timing the
+  fabric with the tile's view must hold the slew at every tile input to the library's 320 ps.
 - Without the ECO, 1,220 pins of the top are over the slew limit at SS (worst 418 ps), 1,032
   of them scan enable pins, and 2 drivers are over the capacitance limit (clb_fabric_6).
   After the ECO, 45 pins are over at SS (worst 607.6 ps on one net) and one driver at

@@ -264,12 +264,21 @@ proc neighbour_nets {changed reach} {
 # the net clean for the global router, which then gives it no new guides, and the detailed
 # router left 2,670 such nets unrouted (top_eco_35e). One of its pins is therefore connected
 # again first, which marks the net dirty.
+# Do-not-touch cells and nets refuse the reconnection (ODB-0370 on a breakpoint buffer of the
+# tile), so their flags are lifted around it.
 proc unroute {net} {
   if {[$net getWire] eq "NULL"} { return 0 }
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
+    set inst [$iterm getInst]
+    set held_inst [$inst isDoNotTouch]
+    set held_net [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held_inst
+    $net setDoNotTouch $held_net
   }
   odb::dbWire_destroy [$net getWire]
   return 1

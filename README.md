@@ -23,7 +23,10 @@ under them and were then removed. Since the last landing:
   locked. Sign-off's timing checks on its database (clb_fabric_7p, partial) pass every setup
   and hold item: setup +6.1 ps at SS, hold +8.0 ps at FF, against -7.9 and -13.9 ps before.
   Pins over the slew limit fell from 1,220 to 45 at SS. Its routing left 40 violations, 23 of
-  them shorts, so routing fails, and DRC and LVS have not been judged on that database.
+  them shorts, so routing and LVS fail (22 shorts, clb_fabric_7e_lvs), and DRC has not been run on that database. Timed
+  flat, the same database misses setup by 147.4 ps at SS (flat_final_35e): a buffer that the
+  ECO put on a frame write data bit drives two tiles' pins with a slew that the tile's timing
+  view neither limits nor shows. The view needs a slew limit on its inputs.
 - A reroute of those 40 spots took them to one violation, but left 2,670 nets without
   wires, so that database is void (clb_fabric_7r). Their wires had been removed without
   marking the nets for the global router. The ECO now does so and stops on any net left
@@ -49,7 +52,7 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks; timed without wire parasitics (the fault traced in runs/checks.rst) | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | func: setup -7.9 ps and hold -9.8 ps (SS), hold -13.9 ps (FF); shift: hold -1.9 ps (FF), setup and hold met at SS; the misses are the top's own, as in its sign-off (open) | `make flat-timing-final` (flat_final_35) |
-| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | with the ECO: setup +6.1 ps (SS, func), hold +8.0 ps (FF), every mode and corner met (routing still open, see below); without it setup -7.9 ps and hold -13.9 ps | signoff clb_fabric_7p (partial), clb_fabric_6 |
+| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | with the ECO: setup +6.1 ps (SS, func), hold +8.0 ps (FF), every mode and corner met with the tile's timing view (routing still open, see below), but flat timing misses setup by 147.4 ps at SS through a tile input (flat_final_35e); without the ECO setup -7.9 ps and hold -13.9 ps | signoff clb_fabric_7p (partial), clb_fabric_6 |
 | Top routing | no overflow, then GDS | global route 0 overflow, detailed route 0 violations, and sign-off's routing, LVS and DRC (184 of 920 windows) pass without the ECO; the ECO's routing leaves 40 violations, 23 of them shorts (open) | top_route_35d, signoff clb_fabric_6, clb_fabric_7p |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
