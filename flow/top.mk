@@ -210,15 +210,17 @@ top-eco:
 
 # The ECO's routing left 40 violations after 20 passes on run 35 (top_eco_35d), where new
 # cells stand among locked ones. This stage routes those nets again on the ECO's database,
-# with the nets of the cells within 2 um, after the drivers of pins still over the slew limit
-# have gone one size up.
+# with the nets of the cells within 2 um, after design repair on the nets still over a limit
+# (now the tile view's input slew limit too) and after the drivers of pins still over the
+# slew limit have gone one size up.
 TOP_ECO_REROUTE_ITER ?= 10
 
 top-eco-reroute:
 	test -f $(TOP_RESULTS)/5_4_eco.odb
 	test -f $(TOP_RESULTS)/5_4_eco.spef
-	ECO_SOURCES="$(TOP_ROOT)/flow/clb_fabric/pre_final.tcl $(TOP_ROOT)/flow/clb_fabric/adopt.tcl" \
-	  ECO_REROUTE=1 ECO_REROUTE_ROUNDS=1 ECO_LOCK_PLACED=1 ECO_ROUTE_ITER=$(TOP_ECO_REROUTE_ITER) \
+	ECO_SOURCES="$(TOP_ROOT)/flow/clb_fabric/pre_final.tcl $(TOP_ROOT)/flow/clb_fabric/adopt.tcl" ECO_UNCASE_PORTS=test_mode=0 \
+	  ECO_REROUTE=1 ECO_REROUTE_REPAIR=1 ECO_REROUTE_ROUNDS=1 ECO_LOCK_PLACED=1 ECO_ROUTE_ITER=$(TOP_ECO_REROUTE_ITER) \
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_DESIGN_WIRE_RC="$(TOP_ECO_WIRE_RC)" ECO_DESIGN_TARGETED=1 \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc

@@ -20,6 +20,8 @@
 #   ECO_REROUTE_ROUNDS=N  rounds that route again the nets at each violation that detailed
 #                       routing left, with the nets of the cells within ECO_REROUTE_UM (2) of it
 #   ECO_REROUTE=1       those rounds alone, on the stage's own 5_4_eco.odb, which is rewritten
+#   ECO_REROUTE_REPAIR=1  with ECO_REROUTE, design repair (as ECO_DESIGN_TARGETED and
+#                       ECO_DESIGN_WIRE_RC set it) before the drivers are upsized
 #   ECO_SWAP_ONLY=1     setup repair by threshold-voltage swaps alone, which keep every cell's
 #                       footprint and pins: the swaps are written to 5_4_eco_swaps.txt for
 #                       eco_swap_apply.tcl, and no wire is touched
@@ -313,7 +315,7 @@ proc drc_markers {} {
 # The stubborn violations of an ECO's routing lay where new cells had gone in beside locked
 # ones. Each round routes again the nets at every marker and the nets of the cells within
 # ECO_REROUTE_UM of it, and returns the violations left.
-proc reroute_round {round {nets {}}} {
+proc reroute_round {round {nets {}} {open 0}} {
   set reach [expr {round([expr {[info exists ::env(ECO_REROUTE_UM)] ? $::env(ECO_REROUTE_UM) : 2}] \
     * [$::block getDbUnitsPerMicron])}]
   set markers [drc_markers]
@@ -327,7 +329,7 @@ proc reroute_round {round {nets {}}} {
       }
     }
   }
-  global_route -start_incremental
+  if {!$open} { global_route -start_incremental }
   set removed 0
   foreach name [dict keys $nets] {
     set net [$::block findNet $name]
@@ -348,13 +350,17 @@ proc reroute_round {round {nets {}}} {
   llength [drc_markers]
 }
 
-proc reroute_rounds {violations {nets {}}} {
+# open=1: the first round works inside the incremental global route that the caller opened
+proc reroute_rounds {violations {nets {}} {open 0}} {
   unset -nocomplain ::cell_bins
   set rounds [expr {[info exists ::env(ECO_REROUTE_ROUNDS)] ? $::env(ECO_REROUTE_ROUNDS) : 0}]
+  if {$open && $rounds < 1} { error "eco: an incremental global route is open with no reroute round to close it" }
   for {set round 1} {$round <= $rounds && ($violations > 0 || [dict size $nets] > 0)} {incr round} {
-    set violations [reroute_round $round $nets]
+    set violations [reroute_round $round $nets $open]
     set nets {}
+    set open 0
   }
+  if {$open} { global_route -end_incremental -allow_congestion }
   return $violations
 }
 
@@ -377,6 +383,65 @@ proc finish {violations} {
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 }
 
+# Design repair estimates wires and, on a routed database, reads none (EST-0027), so it
+# works on placement estimates here, and then the routed wires are read again over them.
+# A net under case analysis is left alone by design repair, so the ports named in
+# ECO_UNCASE_PORTS (port=value) lose their case for it: the tile's test_mode net, tied low
+# by the constraints, reached every module from the port unbuffered and made all 25 of the
+# tile's slew misses (run clb_tile_4).
+# The platform's signal wire (32 ohm/um, 0.173 fF/um) reads the top's routed nets short: the
+# pins over the slew limit at sign-off (1,220 in run clb_fabric_6, 1,032 of them scan enable
+# pins on buffers with 70 to 120 loads in boxes of 30 to 40 um) lie under it in the estimate.
+# ECO_DESIGN_WIRE_RC sets the estimate that design repair works on; the routed wires are read
+# again after it.
+# With that estimate on every net, design repair at the top inserted 5,138 buffers in 3,210
+# nets, and the ECO touched 16,192 nets (top_eco_35c, stopped in its incremental global
+# route). ECO_DESIGN_TARGETED=1 leaves it only the nets that miss a limit with the routed
+# wires: every other net is marked do-not-touch while it runs.
+proc design_repair {design_margin} {
+  global block
+  set uncase {}
+  if {[info exists ::env(ECO_UNCASE_PORTS)]} { set uncase $::env(ECO_UNCASE_PORTS) }
+  foreach item $uncase {
+    lassign [split $item =] port value
+    unset_case_analysis [get_ports $port]
+  }
+  set targeted [expr {[info exists ::env(ECO_DESIGN_TARGETED)] && $::env(ECO_DESIGN_TARGETED)}]
+  set marked {}
+  if {$targeted} {
+    set targets {}
+    foreach check {-max_slew -max_capacitance} {
+      foreach name [violators $check] {
+        set net [violator_net $name]
+        if {$net eq ""} { error "eco: no net at $name" }
+        set name [get_full_name $net]
+        set db_net [$block findNet $name]
+        if {$db_net eq "NULL"} { set db_net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+        if {$db_net eq "NULL"} { error "eco: net $name is not in the database" }
+        dict set targets [$db_net getName] 1
+      }
+    }
+    foreach net [$block getNets] {
+      if {[$net isDoNotTouch] || [dict exists $targets [$net getName]]} continue
+      $net setDoNotTouch 1
+      lappend marked $net
+    }
+    note "design repair on the [dict size $targets] nets that miss a limit with the routed wires; [llength $marked] nets held"
+  }
+  if {[info exists ::env(ECO_DESIGN_WIRE_RC)] && $::env(ECO_DESIGN_WIRE_RC) ne ""} {
+    lassign $::env(ECO_DESIGN_WIRE_RC) wire_r wire_c
+    set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
+    note "design repair estimate: signal wires at $wire_r kohm/um and $wire_c fF/um"
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
+  foreach net $marked { $net setDoNotTouch 0 }
+  foreach item $uncase {
+    lassign [split $item =] port value
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 if {$reroute} {
   if {[info exists ::env(FASTROUTE_TCL)]} {
     source $::env(FASTROUTE_TCL)
@@ -388,22 +453,42 @@ if {$reroute} {
   note "reroute: $violations violations in the stage's report"
   remove_fillers
 
-  # drivers of the pins still over the slew limit one size up, then their nets routed again
+  # Nets still over a limit with the routed wires: with ECO_REROUTE_REPAIR=1 design repair
+  # buffers them first (ECO_DESIGN_TARGETED and ECO_DESIGN_WIRE_RC as in the ECO). Upsizing
+  # alone left a 76 um net over the limit (wire17003/A, top_eco_35e), and the tile view's
+  # input slew limit shows nets of some 290 um that one buffer drives into three tiles
+  # (net16985 into u_tile_5 to u_tile_7 frm_wdata[16]). Then the drivers of the pins still over
+  # the slew limit go one size up, and their nets are routed again with the violations'.
+  # All of it happens inside one incremental global route, so that new and changed nets are
+  # dirty for it, and the first reroute round closes it.
   read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  timing_note "routed, before the reroute's repair"
   lassign [signature] insts_before nets_before
+  global_route -start_incremental
+  if {[info exists ::env(ECO_REROUTE_REPAIR)] && $::env(ECO_REROUTE_REPAIR)} {
+    design_repair [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  }
   upsize_for_slew
   legalise $insts_before
+  check_placement -verbose
   lassign [signature] insts_after nets_after
   set resized {}
+  set added 0
   dict for {name shape} $insts_after {
-    if {[dict get $insts_before $name] eq $shape} continue
+    if {![dict exists $insts_before $name]} { incr added }
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $shape} continue
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set resized [$net getName] 1 }
     }
   }
-  note "reroute: [dict size $resized] nets at resized or moved cells"
-  finish [reroute_rounds $violations $resized]
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set resized $name 1 }
+  }
+  note "reroute: $added instances added, [dict size $resized] nets at new, resized or moved cells"
+  timing_note "after the reroute's repair, new nets unrouted"
+  finish [reroute_rounds $violations $resized 1]
   exit 0
 }
 
@@ -478,61 +563,7 @@ if {$hold} {
 }
 
 
-# Design repair estimates wires and, on a routed database, reads none (EST-0027), so it
-# works on placement estimates here, and then the routed wires are read again over them.
-# A net under case analysis is left alone by design repair, so the ports named in
-# ECO_UNCASE_PORTS (port=value) lose their case for it: the tile's test_mode net, tied low
-# by the constraints, reached every module from the port unbuffered and made all 25 of the
-# tile's slew misses (run clb_tile_4).
-# The platform's signal wire (32 ohm/um, 0.173 fF/um) reads the top's routed nets short: the
-# pins over the slew limit at sign-off (1,220 in run clb_fabric_6, 1,032 of them scan enable
-# pins on buffers with 70 to 120 loads in boxes of 30 to 40 um) lie under it in the estimate.
-# ECO_DESIGN_WIRE_RC sets the estimate that design repair works on; the routed wires are read
-# again after it.
-# With that estimate on every net, design repair at the top inserted 5,138 buffers in 3,210
-# nets, and the ECO touched 16,192 nets (top_eco_35c, stopped in its incremental global
-# route). ECO_DESIGN_TARGETED=1 leaves it only the nets that miss a limit with the routed
-# wires: every other net is marked do-not-touch while it runs.
-set uncase {}
-if {[info exists ::env(ECO_UNCASE_PORTS)]} { set uncase $::env(ECO_UNCASE_PORTS) }
-foreach item $uncase {
-  lassign [split $item =] port value
-  unset_case_analysis [get_ports $port]
-}
-set targeted [expr {[info exists ::env(ECO_DESIGN_TARGETED)] && $::env(ECO_DESIGN_TARGETED)}]
-set marked {}
-if {$targeted} {
-  set targets {}
-  foreach check {-max_slew -max_capacitance} {
-    foreach name [violators $check] {
-      set net [violator_net $name]
-      if {$net eq ""} { error "eco: no net at $name" }
-      set name [get_full_name $net]
-      set db_net [$block findNet $name]
-      if {$db_net eq "NULL"} { set db_net [$block findNet [string map {[ \\[ ] \\]} $name]] }
-      if {$db_net eq "NULL"} { error "eco: net $name is not in the database" }
-      dict set targets [$db_net getName] 1
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isDoNotTouch] || [dict exists $targets [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend marked $net
-  }
-  note "design repair on the [dict size $targets] nets that miss a limit with the routed wires; [llength $marked] nets held"
-}
-if {[info exists ::env(ECO_DESIGN_WIRE_RC)] && $::env(ECO_DESIGN_WIRE_RC) ne ""} {
-  lassign $::env(ECO_DESIGN_WIRE_RC) wire_r wire_c
-  set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
-  note "design repair estimate: signal wires at $wire_r kohm/um and $wire_c fF/um"
-}
-estimate_parasitics -placement
-repair_design -slew_margin $design_margin -cap_margin $design_margin
-foreach net $marked { $net setDoNotTouch 0 }
-foreach item $uncase {
-  lassign [split $item =] port value
-  set_case_analysis $value [get_ports $port]
-}
+design_repair $design_margin
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 upsize_for_slew
