@@ -262,28 +262,48 @@ proc neighbour_nets {changed reach} {
   dict keys $nets
 }
 
-# A net's wire is removed inside an incremental global route. Removing the wire alone leaves
-# the net clean for the global router, which then gives it no new guides, and the detailed
-# router left 2,670 such nets unrouted (top_eco_35e). One of its pins is therefore connected
-# again first, which marks the net dirty.
-# Do-not-touch cells and nets refuse the reconnection (ODB-0370 on a breakpoint buffer of the
-# tile), so their flags are lifted around it.
+# A net to be routed again loses its wire, and the detailed router routes it only inside
+# global-route guides. Neither the incremental global route nor a reconnected pin gives an
+# unchanged net new guides: the incremental route takes only nets whose pins moved, and the
+# ECO clears the guides of every routed net, so the nets at the markers and their neighbours
+# were left without guides and the detailed router skipped them (2,670 and 2,671 nets open,
+# top_eco_35e and top_eco_35g). A full global route after the wires are removed routes exactly
+# the nets without wires (20 of 20 given guides, none of the routed nets, on the routed tile in
+# 2 s), so guide_unrouted runs it, and stops before detailed routing if a net without a wire is
+# still without guides.
 proc unroute {net} {
   if {[$net getWire] eq "NULL"} { return 0 }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst [$iterm getInst]
-    set held_inst [$inst isDoNotTouch]
-    set held_net [$net isDoNotTouch]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $held_inst
-    $net setDoNotTouch $held_net
-  }
   odb::dbWire_destroy [$net getWire]
   return 1
+}
+
+proc guide_unrouted {} {
+  set cleared 0
+  foreach net [$::block getNets] {
+    if {[$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] > 0} { incr cleared }
+    $net clearGuides
+  }
+  # the flow's own settings of the global route (10 congestion iterations at the top); with
+  # the router's default the top's route of 2,790 nets was still in its maze stage after
+  # 14 minutes (top_eco_35g, stopped)
+  if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne ""} {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  } else {
+    global_route -allow_congestion
+  }
+  set unrouted 0
+  set missing {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr unrouted
+    if {[llength [$net getGuides]] == 0} { lappend missing [$net getName] }
+  }
+  if {[llength $missing] > 0} {
+    error "eco: [llength $missing] of $unrouted nets without wires have no guides, first [lrange $missing 0 4]"
+  }
+  note "guides: $unrouted nets without wires routed by the global router; guides cleared on $cleared routed nets"
 }
 
 # markers of the detailed router's report, as {nets x0 y0 x1 y1} in database units
@@ -329,7 +349,7 @@ proc reroute_round {round {nets {}} {open 0}} {
       }
     }
   }
-  if {!$open} { global_route -start_incremental }
+  if {$open} { global_route -end_incremental -allow_congestion }
   set removed 0
   foreach name [dict keys $nets] {
     set net [$::block findNet $name]
@@ -337,12 +357,8 @@ proc reroute_round {round {nets {}} {open 0}} {
     if {[$net getSigType] in {POWER GROUND}} continue
     incr removed [unroute $net]
   }
-  global_route -end_incremental -allow_congestion
-  foreach net [$::block getNets] {
-    if {[dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-  }
   note "reroute round $round: [llength $markers] violations, [dict size $nets] nets at them and at resized cells, $removed wires removed"
+  guide_unrouted
   if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $::route_iterations -verbose 1} message]} {
     error "eco: detailed routing stopped in reroute round $round: $message"
@@ -620,16 +636,9 @@ dict for {name shape} $insts_after {
 note "repair: $added instances added, [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -allow_congestion
-# The incremental route starts from a full global route of the database, so every net gets
-# guides. Only the nets whose wires were removed keep theirs, and the detailed router leaves
-# a routed net's wires in place during its first passes.
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-  $net clearGuides
-  incr cleared
-}
-note "guides kept for [expr {[llength [$block getNets]] - $cleared}] nets, cleared on $cleared routed nets"
+# Only the nets without wires get guides, and the detailed router leaves a routed net's wires
+# in place during its first passes.
+guide_unrouted
 # A pin left without an access point (DRT-1231) stops the router at its first pass. The pins
 # that it names in the stage's log then get their cells' nets, and the nets of the cells
 # within 3 um of them, routed again, over at most two more attempts.
@@ -658,7 +667,6 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   if {[llength $failed] == 0} { error "eco: DRT-1231 names no new cell in the log" }
   foreach name $failed { dict set seen $name 1 }
   set more [neighbour_nets $failed [expr {3 * [$block getDbUnitsPerMicron]}]]
-  global_route -start_incremental
   set removed 0
   foreach name $more {
     dict set touched $name 1
@@ -666,11 +674,7 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     incr removed [unroute $net]
   }
-  global_route -end_incremental -allow_congestion
-  foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-  }
+  guide_unrouted
   note "detailed routing attempt $attempt stopped with DRT-1231 at [join $failed {, }]: $removed more wires removed"
 }
 set violations [llength [drc_markers]]
