@@ -274,7 +274,12 @@ The hand-off holds no abstract or Liberty view of ``clb_fabric`` itself, so the 
 the fabric from its netlist and SPEF with the tile views, or flat, and its abstract has to
 be written from the layout. The constraint files need the sign-off kit's ``sdc.tcl``
 wherever they are read. The tile views were written with ``scan_en`` left free and hold the
-scan paths as well as the functional ones. The tile abstract covers the pin nets' own
+scan paths as well as the functional ones. Their setup and hold constraints are single values
+taken at the view's own input slew, so the views give every signal input pin, and the library
+as a default, the cell libraries' slew limit of 320 ps (``make tile-views``, tile_views_12):
+a slow edge at a tile input is then a slew miss in any timing of the top with the views,
+where the view's constraint would otherwise hide the delay that the edge causes inside the
+tile. The tile abstract covers the pin nets' own
 wiring inside the pin windows, so a wire of the SoC that enters a window must end on the
 pin.
 
@@ -292,8 +297,10 @@ last two items open as tool limitations.
   (+8.0 ps at FF) in both modes at every corner (clb_fabric_7p), but the ECO's routing leaves
   40 violations, 23 of them shorts, so its database is not yet handed off. Timed flat, that
   database misses setup by 147.4 ps at SS into the frame write data pins of tiles 6 and 7,
-  whose slew the tile's timing view does not limit (flat_final_35e). An integrator timing the
-  fabric with the tile's view must hold the slew at every tile input to the library's 320 ps.
+  whose slew the tile's timing view did not limit (flat_final_35e). The views of
+  tile_views_12 limit it to the libraries' 320 ps; the hand-off of views_35 holds the older
+  views, so an integrator timing the fabric with those must hold the slew at every tile
+  input to 320 ps.
 - Without the ECO, 1,220 pins of the top are over the slew limit at SS (worst 418 ps), 1,032
   of them scan enable pins, and 2 drivers are over the capacitance limit (clb_fabric_6).
   After the ECO, 45 pins are over at SS (worst 607.6 ps on one net) and one driver at

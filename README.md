@@ -26,11 +26,17 @@ under them and were then removed. Since the last landing:
   them shorts, so routing and LVS fail (22 shorts, clb_fabric_7e_lvs), and DRC has not been run on that database. Timed
   flat, the same database misses setup by 147.4 ps at SS (flat_final_35e): a buffer that the
   ECO put on a frame write data bit drives two tiles' pins with a slew that the tile's timing
-  view neither limits nor shows. The view needs a slew limit on its inputs.
-- A reroute of those 40 spots took them to one violation, but left 2,670 nets without
-  wires, so that database is void (clb_fabric_7r). Their wires had been removed without
-  marking the nets for the global router. The ECO now does so and stops on any net left
-  without a wire, and that change has not been run yet.
+  view neither limited nor showed, which is why the view now limits it (next item).
+- The tile's timing view now gives every signal input the libraries' 320 ps slew limit
+  (tile_views_12). With it the ECO's database reads 177 pins over the limit at SS, 132 of
+  them tile inputs, among them the frame write data bit that flat timing missed.
+- A reroute of the ECO's 40 spots first left 2,670 nets without wires (clb_fabric_7r,
+  void), and reconnecting a pin did not cure it (2,671 nets, top_eco_35g_a, stopped by the
+  stage's own check before it wrote a database). The cause is the guides: an incremental
+  global route gives none to a net whose pins did not move (probe guide_probe_tile). The ECO
+  now gives every net without a wire guides from a full global route and stops if one has
+  none. The reroute with design repair on the tile inputs (top_eco_35g) is described in
+  runs/top_route.rst with its figures.
 - The top's flow now repairs to 60% of the slew limit and to a hold margin of 15 ps. At
   global route this predicts 104 pins over the slew limit after routing against 1,057 for run
   35 (top_route_36, slew_pred_36). Run 36 has not been detail-routed.
