@@ -16,7 +16,8 @@
 #   ECO_LOCK_PLACED=1   unchanged cells stay where they are while the new and resized cells
 #                       are legalised (default 0)
 #   ECO_NEIGHBOUR_UM    reach round a changed cell whose cells' nets are routed again (0, off)
-#   ECO_LOG             the stage's log, read for the pins of DRT-1231 (LOG_DIR/5_4_eco.log)
+#   ECO_LOG             the stage's log, read for the pins of DRT-1231 (LOG_DIR/5_4_eco.log, or
+#                       5_4_eco_reroute.log with ECO_REROUTE)
 #   ECO_REROUTE_ROUNDS=N  rounds that route again the nets at each violation that detailed
 #                       routing left, with the nets of the cells within ECO_REROUTE_UM (2) of it
 #   ECO_REROUTE=1       those rounds alone, on the stage's own 5_4_eco.odb, which is rewritten
@@ -332,6 +333,49 @@ proc drc_markers {} {
   return $markers
 }
 
+# A pin left without an access point (DRT-1231) stops the router: at the first pass of the
+# ECO on top run 33, and at the third pass of a reroute round (top_eco_35g). The pins that it
+# names in the stage's log then get their cells' nets, and the nets of the cells within 3 um
+# of them, routed again, over at most two more attempts.
+proc access_failures {} {
+  set stem [expr {$::reroute ? "5_4_eco_reroute.log" : "5_4_eco.log"}]
+  set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : [file join $::env(LOG_DIR) $stem]}]
+  if {![file exists $log]} { error "eco: the stage's log $log is missing" }
+  set input [open $log]
+  set text [read $input]
+  close $input
+  set insts {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      if {[$::block findInst $candidate] ne "NULL"} { dict set insts $candidate 1; break }
+    }
+  }
+  dict keys $insts
+}
+
+proc route_detailed {} {
+  set attempt 0
+  set seen {}
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $::route_iterations -verbose 1} message]} {
+    incr attempt
+    if {![string match *DRT-1231* $message] || $attempt > 2} { error "eco: detailed routing stopped: $message" }
+    set failed [lmap name [access_failures] { if {[dict exists $seen $name]} continue; set name }]
+    if {[llength $failed] == 0} { error "eco: DRT-1231 names no new cell in the log" }
+    foreach name $failed { dict set seen $name 1 }
+    set more [neighbour_nets $failed [expr {3 * [$::block getDbUnitsPerMicron]}]]
+    set removed 0
+    foreach name $more {
+      set net [$::block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      incr removed [unroute $net]
+    }
+    guide_unrouted
+    note "detailed routing attempt $attempt stopped with DRT-1231 at [join $failed {, }]: $removed more wires removed"
+  }
+}
+
 # The stubborn violations of an ECO's routing lay where new cells had gone in beside locked
 # ones. Each round routes again the nets at every marker and the nets of the cells within
 # ECO_REROUTE_UM of it, and returns the violations left.
@@ -359,10 +403,7 @@ proc reroute_round {round {nets {}} {open 0}} {
   }
   note "reroute round $round: [llength $markers] violations, [dict size $nets] nets at them and at resized cells, $removed wires removed"
   guide_unrouted
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $::route_iterations -verbose 1} message]} {
-    error "eco: detailed routing stopped in reroute round $round: $message"
-  }
+  route_detailed
   llength [drc_markers]
 }
 
@@ -639,44 +680,7 @@ global_route -end_incremental -allow_congestion
 # Only the nets without wires get guides, and the detailed router leaves a routed net's wires
 # in place during its first passes.
 guide_unrouted
-# A pin left without an access point (DRT-1231) stops the router at its first pass. The pins
-# that it names in the stage's log then get their cells' nets, and the nets of the cells
-# within 3 um of them, routed again, over at most two more attempts.
-proc access_failures {} {
-  set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : [file join $::env(LOG_DIR) 5_4_eco.log]}]
-  if {![file exists $log]} { error "eco: the stage's log $log is missing" }
-  set input [open $log]
-  set text [read $input]
-  close $input
-  set insts {}
-  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    foreach candidate [list $name [string map {\\ {}} $name]] {
-      if {[$::block findInst $candidate] ne "NULL"} { dict set insts $candidate 1; break }
-    }
-  }
-  dict keys $insts
-}
-set attempt 0
-set seen {}
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $route_iterations -verbose 1} message]} {
-  incr attempt
-  if {![string match *DRT-1231* $message] || $attempt > 2} { error "eco: detailed routing stopped: $message" }
-  set failed [lmap name [access_failures] { if {[dict exists $seen $name]} continue; set name }]
-  if {[llength $failed] == 0} { error "eco: DRT-1231 names no new cell in the log" }
-  foreach name $failed { dict set seen $name 1 }
-  set more [neighbour_nets $failed [expr {3 * [$block getDbUnitsPerMicron]}]]
-  set removed 0
-  foreach name $more {
-    dict set touched $name 1
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    incr removed [unroute $net]
-  }
-  guide_unrouted
-  note "detailed routing attempt $attempt stopped with DRT-1231 at [join $failed {, }]: $removed more wires removed"
-}
+route_detailed
 set violations [llength [drc_markers]]
 note "detailed routing: $violations violations before the reroute rounds"
 finish [reroute_rounds $violations]
