@@ -35,8 +35,11 @@ under them and were then removed. Since the last landing:
   stage's own check before it wrote a database). The cause is the guides: an incremental
   global route gives none to a net whose pins did not move (probe guide_probe_tile). The ECO
   now gives every net without a wire guides from a full global route and stops if one has
-  none. The reroute with design repair on the tile inputs (top_eco_35g) is described in
-  runs/top_route.rst with its figures.
+  none. With that, a reroute with design repair on the tile inputs (241 buffers, one slew
+  pin left) routed its 3,112 nets for real, went 44,222 and 4,423 violations in two passes,
+  and stopped on a pin without an access point at its third, with no database
+  (top_eco_35g). The best top database is still the ECO's without a reroute
+  (top_final_35e).
 - The top's flow now repairs to 60% of the slew limit and to a hold margin of 15 ps. At
   global route this predicts 104 pins over the slew limit after routing against 1,057 for run
   35 (top_route_36, slew_pred_36). Run 36 has not been detail-routed.
