@@ -28,8 +28,9 @@ under them and were then removed. Since the last landing:
   ECO put on a frame write data bit drives two tiles' pins with a slew that the tile's timing
   view neither limited nor showed, which is why the view now limits it (next item).
 - The tile's timing view now gives every signal input the libraries' 320 ps slew limit
-  (tile_views_12). With it the ECO's database reads 177 pins over the limit at SS, 132 of
-  them tile inputs, among them the frame write data bit that flat timing missed.
+  (tile_views_12). With it sign-off's electrical check on the ECO's database counts 177 pins
+  over the limit at SS, 132 of them tile inputs, worst the frame write data bit 16 of tile 7
+  at 1.467 ns, the path that flat timing missed (clb_fabric_7v, partial); slack still passes.
 - A reroute of the ECO's 40 spots first left 2,670 nets without wires (clb_fabric_7r,
   void), and reconnecting a pin did not cure it (2,671 nets, top_eco_35g_a, stopped by the
   stage's own check before it wrote a database). The cause is the guides: an incremental
@@ -75,7 +76,7 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Configurable loops, timed opened | setup and hold met through every arc that the timer cuts | setup +5.4 ps at SS in func through 1,060 cut arcs, FF and shift met, after 27 swaps chosen with the loops opened | `make check-loops` (loop_timing_14; loop_timing_12: -49.3 ps) |
 | Line and branch coverage | 90% each | 98.0% and 96.8% before exclusions, 100% after three | `make coverage` |
 | Mutants | 85% overall, 70% control | tile 100%, fabric 86.7% and 75% | signoff clb_tile_2, `make function-top` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in, both passing; top without the ECO FAIL on the lvs and drc pending rows, under which nothing fails (rows now removed), with slack, electrical and levels open, 24 checks pass; top with the ECO (timing and layout checks only) passes slack, clocks, parasitics and placement, with routing (40 violations) and electrical (45 slew pins, 1 capacitance) open | signoff clb_tile_10, clb_fabric_6, clb_fabric_7p |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN: 25 checks pass, equiv and constrained open on 'tool:' rows with make check-equiv-tile and make check-loops standing in, both passing; top without the ECO FAIL on the lvs and drc pending rows, under which nothing fails (rows now removed), with slack, electrical and levels open, 24 checks pass; top with the ECO (timing and layout checks only) passes slack, clocks, parasitics and placement, with routing (40 violations) and electrical open: 177 slew pins at SS with the tile views that limit the tile's inputs (45 without), 1 capacitance | signoff clb_tile_10, clb_fabric_6, clb_fabric_7p, clb_fabric_7v |
 
 ## Layout of the repository
 
