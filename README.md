@@ -61,8 +61,8 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +7.3 ps, hold +4.9 ps after the stage's repair on global-route parasitics, 2,174 hold buffers after the tree and 253 at global route (tile_route_8's views) | top_route_31 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks; timed without wire parasitics (the fault traced in runs/checks.rst) | `make top-flat-timing` (top_place_10) |
-| Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | after the ECO: func setup -147.4 ps and hold -4.2 ps (SS) through a tile input whose slew the tile's view does not limit; func FF and shift met (open). Before the ECO: func setup -7.9 ps, hold -9.8 ps (SS) and -13.9 ps (FF), the top's own paths | `make flat-timing-final` (flat_final_35e, flat_final_35) |
-| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | with the ECO: setup +6.1 ps (SS, func), hold +8.0 ps (FF), every mode and corner met with the tile's timing view (routing still open, see below), but flat timing misses setup by 147.4 ps at SS through a tile input (flat_final_35e); without the ECO setup -7.9 ps and hold -13.9 ps | signoff clb_fabric_7p (partial), clb_fabric_6 |
+| Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | after the ECO: func setup -147.4 ps and hold -4.2 ps (SS) through a tile input whose slew the tile's view did not limit (the views of tile_views_12 do, and sign-off then counts it, clb_fabric_7v); func FF and shift met (open). Before the ECO: func setup -7.9 ps, hold -9.8 ps (SS) and -13.9 ps (FF), the top's own paths | `make flat-timing-final` (flat_final_35e, flat_final_35) |
+| Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | with the ECO: setup +6.1 ps (SS, func), hold +8.0 ps (FF), every mode and corner met with the tile's timing view (routing still open, see below), but flat timing misses setup by 147.4 ps at SS through a tile input (flat_final_35e), which sign-off sees as a slew miss with the tile views of tile_views_12 (clb_fabric_7v); without the ECO setup -7.9 ps and hold -13.9 ps | signoff clb_fabric_7p (partial), clb_fabric_6 |
 | Top routing | no overflow, then GDS | global route 0 overflow, detailed route 0 violations, and sign-off's routing, LVS and DRC (184 of 920 windows) pass without the ECO; the ECO's routing leaves 40 violations, 23 of them shorts (open) | top_route_35d, signoff clb_fabric_6, clb_fabric_7p |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
