@@ -17,8 +17,7 @@ TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_ROOT)/flow/clb_tile/config.mk \
   WORK_HOME=$(TILE_WORK) \
   NUM_CORES=$(TILE_THREADS) \
-  DONT_USE_CELLS='$(TILE_DONT_USE)' \
-  SET_RC_TCL=$(TILE_ROOT)/flow/common/set_rc.tcl
+  DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 TILE_FLOORPLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 TILE_FLOORPLAN_FROM ?= 2_1_floorplan

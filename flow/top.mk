@@ -17,8 +17,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/clb_fabric/config.mk \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  SET_RC_TCL=$(TOP_ROOT)/flow/common/set_rc.tcl
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 TOP_PLACE_FROM ?= 3_1_place_gp_skip_io
