@@ -609,6 +609,21 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
 remove_fillers
+
+# A routed database that meets setup, hold, slew and capacitance with its own wires in this
+# session is not repaired, since any new cell sends its neighbours' nets through the router
+# again: the stage then takes the violations that the flow's routing left (5_route_drc.rpt),
+# routes their nets again if there are any and reroute rounds are set, fills and extracts.
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 \
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  set routed_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $routed_report]} { error "eco: the flow's routing wrote no violation report ($routed_report)" }
+  file copy -force $routed_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set violations [llength [drc_markers]]
+  note "repair: none, the routed database meets every limit in this session; $violations violations in the flow's routing report"
+  finish [reroute_rounds $violations]
+  exit 0
+}
 global_route -start_incremental
 set design_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 # the flow's margins, in ps as the constraints count
