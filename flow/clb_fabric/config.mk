@@ -74,16 +74,16 @@ export PLACE_DENSITY = 0.55
 # With the calibrated wire, run 35's global route predicts 1,057 pins over the limit and run 36's
 # 104 (probe slew_pred_36).
 export SLEW_MARGIN = 40
-# The estimate's signal wire is the one that the ECO's design repair uses (flow/top.mk,
+# The calibrated signal wire, the one that the ECO's design repair uses (flow/top.mk,
 # TOP_ECO_WIRE_RC): M2's wire with its resistance 1.3 times and its capacitance 1.1 times,
 # which read the routed slew of run 35's pins that missed at sign-off 1.18 times short at the
-# median against 1.54 times for the platform's wire (probe slew_cal_35). Placement and the
-# tree's repairs then see the long nets that the platform's wire hid; the global-route stage
-# repairs on the global routes' own parasitics. Up to top run 36 the estimates used the
-# platform's file alone: the flow's loader reads LAYER_PARASITICS_FILE, and the SET_RC_TCL that
-# was given on the command line was never read.
+# median against 1.54 times for the platform's wire (probe slew_cal_35). The stages estimate
+# with the platform's wire; after the global-route stage's own repair, the nets that miss a
+# limit with this wire are repaired (post_grt.tcl). Top run 37 gave every stage this wire
+# (through LAYER_PARASITICS_FILE; the SET_RC_TCL that was given before was never read):
+# placement's repair took 2,265 buffers against 854, the global route left 480 overflow in
+# the channel between the tile columns, and detailed routing did not converge (top_route_37d).
 export FLOW_SIGNAL_WIRE_RC = 0.0601 0.203
-export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/set_rc.tcl
 export CAP_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_top.tcl
 # Port buffers are named, since the smallest buffer that the libraries offer is the HB delay
@@ -104,6 +104,7 @@ export ENABLE_DPO = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/pre_final.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 # Run 35's stream skid paths met hold by 5 ps at global route and missed by 13.9 ps at FF
