@@ -42,17 +42,23 @@ under them and were then removed. Since the last landing:
   (top_eco_35g). The best top database is still the ECO's without a reroute
   (top_final_35e).
 - The top's flow now repairs to 60% of the slew limit and to a hold margin of 15 ps
-  (top_route_36). Its estimates now use the calibrated signal wire too: the flow's loader
-  never read the file of wire values that both levels named, so every run till run 36
-  estimated with the platform's wire alone. With that wire and the tile views that limit the
-  tile's inputs, top run 37 reached global route with setup +38.1 ps and hold +12.5 ps, and
-  its estimate predicts 2 pins over the slew limit after routing, against 362 for run 36 with
-  the same views (top_route_37, slew_pred_37). It left 480 overflow, all horizontal, where
-  the channel between the tile columns meets the tiles' edges. Detailed routing was started
-  from it, against the rule of no overflow, to see whether the router clears it:
-  DRTSTATUS
+  (top_route_36). The file of wire values that both levels named was never read by the flow's
+  loader, so every run estimated with the platform's wire alone. Top run 37 gave every stage
+  the calibrated wire, with the tile views that limit the tile's inputs: its global route
+  predicted 2 pins over the slew limit after routing (slew_pred_37), but placement's repair
+  put 2,265 buffers in, 480 overflow was left where the channel between the tile columns
+  meets the tiles' edges, and detailed routing, started from it against the rule of no
+  overflow, fell only to 2,289 violations in eight passes and was stopped (top_route_37d).
+  The stages now estimate with the platform's wire, and the global-route stage ends with a
+  repair of only the nets that miss a limit with the calibrated wire (156 nets, 423 buffers,
+  no congestion on run 36's global route, grt_repair_36).
+  Run 38, run 36's tree through that stage with the new views, ended with setup +13.2 ps and
+  hold +12.1 ps on the global routes, no pin over a limit with the calibrated wire and 2
+  overflow on M6 at the tiles' edges (top_route_38, slew_pred_38). It has not been
+  detail-routed.
 - The ECO now leaves a routed database that meets every limit in its session as it is, so
-  that `make signoff` does not route a clean top again; this path has not been run yet.
+  that `make signoff` does not route a clean top again (tried on a copy of the final tile,
+  eco_clean_tile).
 - `make signoff` runs the ECO in place of the final stage, and can be stopped and started
   again: each stage is stamped with the content of its inputs (`scripts/stage.py`). It also
   builds the tile's GDS after the swaps again, which it had skipped.
