@@ -73,7 +73,7 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +7.4 ps (SS), hold +5.9 ps (FF), both modes, after 7 and 27 threshold-voltage swaps on the routed tile | signoff clb_tile_10 |
 | Tile clock tree | skew and latency reported | skew 32.5 ps, latency 214.9 ps (SS), port skew 21.7 ps | signoff clb_tile_10 |
 | Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | routed top of run 35: sign-off's clocks check passes, port registers within 41.7 ps of the mean at SS, clock slew at most 34.5 ps at TT | signoff clb_fabric_6 (runs/top_route.rst) |
-| Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +7.3 ps, hold +4.9 ps after the stage's repair on global-route parasitics, 2,174 hold buffers after the tree and 253 at global route (tile_route_8's views) | top_route_31 |
+| Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +13.2 ps, hold +12.1 ps on global-route parasitics after the stage's repair and the calibrated repair, 2,848 hold buffers after the tree and 293 at global route, no pin over a limit with the calibrated wire, 2 overflow (tile_views_12) | top_route_38, slew_pred_38 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks; timed without wire parasitics (the fault traced in runs/checks.rst) | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | after the ECO: func setup -147.4 ps and hold -4.2 ps (SS) through a tile input whose slew the tile's view did not limit (the views of tile_views_12 do, and sign-off then counts it, clb_fabric_7v); func FF and shift met (open). Before the ECO: func setup -7.9 ps, hold -9.8 ps (SS) and -13.9 ps (FF), the top's own paths | `make flat-timing-final` (flat_final_35e, flat_final_35) |
