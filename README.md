@@ -55,7 +55,8 @@ under them and were then removed. Since the last landing:
   Run 38, run 36's tree through that stage with the new views, ended with setup +13.2 ps and
   hold +12.1 ps on the global routes, no pin over a limit with the calibrated wire and 2
   overflow on M6 at the tiles' edges (top_route_38, slew_pred_38). It has not been
-  detail-routed.
+  detail-routed; a first routing pass, stopped after it, left 29,324 violations, near the
+  26,111 of run 35, which routed clean (top_route_38p).
 - The ECO now leaves a routed database that meets every limit in its session as it is, so
   that `make signoff` does not route a clean top again (tried on a copy of the final tile,
   eco_clean_tile).
