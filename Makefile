@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_OUT := build/signoff
 
 .PHONY: coverage coverage-selftest ci-steps help model model-broken bench bench-tile bench-top bench-top-probe function-tile function-top \
-	early-tile early-top ci signoff signoff-tile signoff-top signoff-scripts flat-timing-final tile-signoff tile-signoff-ci
+	early-tile early-top ci signoff signoff-tile signoff-tile-build signoff-top signoff-top-build signoff-scripts flat-timing-final tile-signoff tile-signoff-ci
 
 help:
 	@echo "targets: model bench tile-synth tile-floorplan tile-place top-synth top-floorplan top-place"
@@ -76,23 +76,32 @@ signoff: signoff-tile signoff-top signoff-scripts
 
 STAGE := python3 scripts/stage.py
 
+# Tracked files that no build stage reads: the sign-off configurations and pending list, the
+# sign-off's design files and the benches. The tile's build stages read none of the top's
+# flow files and constraints either. Editing these files reruns no build stage.
+BUILD_IGNORE := --ignore 'signoff/*' --ignore 'designs/*' --ignore 'tb/*'
+TILE_IGNORE := $(BUILD_IGNORE) --ignore 'flow/clb_fabric/*' --ignore flow/top.mk --ignore 'constraints/clb_fabric_*'
+
 # The stages of tile-back run one at a time, and its GDS is left out because tile-eco-swap
-# removes it.
-signoff-tile:
-	$(STAGE) tile-synth --output $(TILE_DONE)/1_2_yosys.v -- $(MAKE) --no-print-directory tile-synth
-	$(STAGE) tile-floorplan --after tile-synth --output $(TILE_DONE)/2_floorplan.odb -- $(MAKE) --no-print-directory tile-floorplan
-	$(STAGE) tile-place --after tile-floorplan --output $(TILE_DONE)/3_place.odb -- $(MAKE) --no-print-directory tile-place
-	$(STAGE) tile-cts --after tile-place --output $(TILE_DONE)/4_cts.odb -- $(MAKE) --no-print-directory tile-cts
-	$(STAGE) tile-grt --after tile-cts --output $(TILE_DONE)/5_1_grt.odb -- $(MAKE) --no-print-directory tile-grt
-	$(STAGE) tile-route --after tile-grt --output $(TILE_DONE)/5_route.odb -- $(MAKE) --no-print-directory tile-route
-	$(STAGE) tile-final --after tile-route -- $(MAKE) --no-print-directory tile-final
-	$(STAGE) tile-eco-swap --after tile-final --output $(TILE_DONE)/5_4_eco.odb -- $(MAKE) --no-print-directory tile-eco-swap
-	$(STAGE) tile-eco-loops --after tile-eco-swap --output $(TILE_DONE)/6_final.odb --output $(TILE_DONE)/6_final.v \
-	  --output $(TILE_DONE)/6_final.spef -- $(MAKE) --no-print-directory tile-eco-loops
-	$(STAGE) tile-gds --after tile-eco-loops --output $(TILE_DONE)/6_final.gds -- $(MAKE) --no-print-directory tile-gds
-	$(STAGE) tile-views --after tile-gds $(foreach view,clb_tile.lef clb_tile_slow.lib clb_tile_typical.lib clb_tile_fast.lib,--output build/views/$(view)) \
-	  -- $(MAKE) --no-print-directory tile-views
+# removes it. The top's stages need the tile's views, not its sign-off, so that
+# signoff-top-build and signoff-tile can run side by side once the tile is built.
+signoff-tile: signoff-tile-build
 	$(STAGE) tile-signoff --after tile-views -- $(MAKE) --no-print-directory tile-signoff
+
+signoff-tile-build:
+	$(STAGE) tile-synth $(TILE_IGNORE) --output $(TILE_DONE)/1_2_yosys.v -- $(MAKE) --no-print-directory tile-synth
+	$(STAGE) tile-floorplan $(TILE_IGNORE) --after tile-synth --output $(TILE_DONE)/2_floorplan.odb -- $(MAKE) --no-print-directory tile-floorplan
+	$(STAGE) tile-place $(TILE_IGNORE) --after tile-floorplan --output $(TILE_DONE)/3_place.odb -- $(MAKE) --no-print-directory tile-place
+	$(STAGE) tile-cts $(TILE_IGNORE) --after tile-place --output $(TILE_DONE)/4_cts.odb -- $(MAKE) --no-print-directory tile-cts
+	$(STAGE) tile-grt $(TILE_IGNORE) --after tile-cts --output $(TILE_DONE)/5_1_grt.odb -- $(MAKE) --no-print-directory tile-grt
+	$(STAGE) tile-route $(TILE_IGNORE) --after tile-grt --output $(TILE_DONE)/5_route.odb -- $(MAKE) --no-print-directory tile-route
+	$(STAGE) tile-final $(TILE_IGNORE) --after tile-route -- $(MAKE) --no-print-directory tile-final
+	$(STAGE) tile-eco-swap $(TILE_IGNORE) --after tile-final --output $(TILE_DONE)/5_4_eco.odb -- $(MAKE) --no-print-directory tile-eco-swap
+	$(STAGE) tile-eco-loops $(TILE_IGNORE) --after tile-eco-swap --output $(TILE_DONE)/6_final.odb --output $(TILE_DONE)/6_final.v \
+	  --output $(TILE_DONE)/6_final.spef -- $(MAKE) --no-print-directory tile-eco-loops
+	$(STAGE) tile-gds $(TILE_IGNORE) --after tile-eco-loops --output $(TILE_DONE)/6_final.gds -- $(MAKE) --no-print-directory tile-gds
+	$(STAGE) tile-views $(TILE_IGNORE) --after tile-gds $(foreach view,clb_tile.lef clb_tile_slow.lib clb_tile_typical.lib clb_tile_fast.lib,--output build/views/$(view)) \
+	  -- $(MAKE) --no-print-directory tile-views
 
 # the sign-off command alone, on the tile as built
 tile-signoff:
@@ -108,17 +117,19 @@ tile-signoff-ci:
 	signoff run signoff/clb_tile.toml --only $(TILE_CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/clb_tile_ci
 
 # The sign-off line starts with + so that make -n reports that stage as well.
-signoff-top: signoff-tile
-	$(STAGE) top-synth --after tile-signoff --output $(TOP_DONE)/1_2_yosys.v -- $(MAKE) --no-print-directory top-synth TOP_THREADS=8
-	$(STAGE) top-floorplan --after top-synth --output $(TOP_DONE)/2_floorplan.odb -- $(MAKE) --no-print-directory top-floorplan TOP_THREADS=8
-	$(STAGE) top-place --after top-floorplan --output $(TOP_DONE)/3_place.odb -- $(MAKE) --no-print-directory top-place TOP_THREADS=8
-	$(STAGE) top-cts --after top-place --output $(TOP_DONE)/4_cts.odb -- $(MAKE) --no-print-directory top-cts TOP_THREADS=8
-	$(STAGE) top-grt --after top-cts --output $(TOP_DONE)/5_1_grt.odb -- $(MAKE) --no-print-directory top-grt TOP_THREADS=8
-	$(STAGE) top-route --after top-grt --output $(TOP_DONE)/5_route.odb -- $(MAKE) --no-print-directory top-route TOP_THREADS=12
-	$(STAGE) top-eco --after top-route --output $(TOP_DONE)/6_final.odb --output $(TOP_DONE)/6_final.v \
-	  --output $(TOP_DONE)/6_final.spef -- $(MAKE) --no-print-directory top-eco TOP_THREADS=8
-	$(STAGE) top-gds --after top-eco --output $(TOP_DONE)/6_final.gds -- $(MAKE) --no-print-directory top-gds TOP_THREADS=12
+signoff-top: signoff-top-build
 	+$(STAGE) top-signoff --after top-gds -- signoff run signoff/clb_fabric.toml -j 8 --out $(SIGNOFF_OUT)/clb_fabric
+
+signoff-top-build: signoff-tile-build
+	$(STAGE) top-synth $(BUILD_IGNORE) --after tile-views --output $(TOP_DONE)/1_2_yosys.v -- $(MAKE) --no-print-directory top-synth TOP_THREADS=8
+	$(STAGE) top-floorplan $(BUILD_IGNORE) --after top-synth --output $(TOP_DONE)/2_floorplan.odb -- $(MAKE) --no-print-directory top-floorplan TOP_THREADS=8
+	$(STAGE) top-place $(BUILD_IGNORE) --after top-floorplan --output $(TOP_DONE)/3_place.odb -- $(MAKE) --no-print-directory top-place TOP_THREADS=8
+	$(STAGE) top-cts $(BUILD_IGNORE) --after top-place --output $(TOP_DONE)/4_cts.odb -- $(MAKE) --no-print-directory top-cts TOP_THREADS=8
+	$(STAGE) top-grt $(BUILD_IGNORE) --after top-cts --output $(TOP_DONE)/5_1_grt.odb -- $(MAKE) --no-print-directory top-grt TOP_THREADS=8
+	$(STAGE) top-route $(BUILD_IGNORE) --after top-grt --output $(TOP_DONE)/5_route.odb -- $(MAKE) --no-print-directory top-route TOP_THREADS=12
+	$(STAGE) top-eco $(BUILD_IGNORE) --after top-route --output $(TOP_DONE)/6_final.odb --output $(TOP_DONE)/6_final.v \
+	  --output $(TOP_DONE)/6_final.spef -- $(MAKE) --no-print-directory top-eco TOP_THREADS=8
+	$(STAGE) top-gds $(BUILD_IGNORE) --after top-eco --output $(TOP_DONE)/6_final.gds -- $(MAKE) --no-print-directory top-gds TOP_THREADS=12
 
 TILE_DONE := build/tile/results/asap7/clb_tile/base
 TOP_DONE := build/top/results/asap7/clb_fabric/base

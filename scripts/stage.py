@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import hashlib
 import json
 import os
@@ -37,13 +38,15 @@ def file_hash(path):
     return digest.hexdigest()
 
 
-def sources():
+def sources(ignore=()):
     listing = subprocess.run(["git", "-C", ROOT, "ls-files", "-z", "--"] + SOURCES,
                              capture_output=True, text=True)
     if listing.returncode != 0:
         sys.exit(f"stage.py: no tracked sources in {ROOT}: {listing.stderr.strip()}")
     hashes = {}
     for name in sorted(set(listing.stdout.split("\0")) - {""}):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in ignore):
+            continue
         path = os.path.join(ROOT, name)
         hashes[name] = file_hash(path) if os.path.isfile(path) else "missing"
     return hashes
@@ -196,12 +199,15 @@ def run(command):
 def main():
     arguments = sys.argv[1:]
     if "--" not in arguments:
-        sys.exit("usage: stage.py NAME [--after STAGE] [--output FILE]... -- COMMAND...")
+        sys.exit("usage: stage.py NAME [--after STAGE] [--output FILE]... [--ignore PATTERN]... -- COMMAND...")
     split = arguments.index("--")
     parser = argparse.ArgumentParser(prog="stage.py")
     parser.add_argument("name")
     parser.add_argument("--after")
     parser.add_argument("--output", action="append", default=[])
+    # tracked files that the stage does not read (fnmatch patterns, '*' also crosses '/'),
+    # left out of its key so that editing them does not run it again
+    parser.add_argument("--ignore", action="append", default=[])
     options = parser.parse_args(arguments[:split])
     command = arguments[split + 1:]
     if not command:
@@ -224,7 +230,7 @@ def main():
         "after": after,
         "command": command,
         "overrides": make_overrides(),
-        "sources": sources(),
+        "sources": sources(options.ignore),
         "tools": tool_versions(),
     }
     key = hashlib.sha256(json.dumps({"stage": name, "parts": parts}, sort_keys=True).encode()).hexdigest()
