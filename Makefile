@@ -88,13 +88,15 @@ TILE_IGNORE := $(BUILD_IGNORE) --ignore 'flow/clb_fabric/*' --ignore flow/top.mk
 signoff-tile: signoff-tile-build
 	$(STAGE) tile-signoff --after tile-views -- $(MAKE) --no-print-directory tile-signoff
 
+# The tile's detailed routing runs at 14 threads, with nothing else beside it; the thread count
+# is part of the stage's command, so its result repeats.
 signoff-tile-build:
 	$(STAGE) tile-synth $(TILE_IGNORE) --output $(TILE_DONE)/1_2_yosys.v -- $(MAKE) --no-print-directory tile-synth
 	$(STAGE) tile-floorplan $(TILE_IGNORE) --after tile-synth --output $(TILE_DONE)/2_floorplan.odb -- $(MAKE) --no-print-directory tile-floorplan
 	$(STAGE) tile-place $(TILE_IGNORE) --after tile-floorplan --output $(TILE_DONE)/3_place.odb -- $(MAKE) --no-print-directory tile-place
 	$(STAGE) tile-cts $(TILE_IGNORE) --after tile-place --output $(TILE_DONE)/4_cts.odb -- $(MAKE) --no-print-directory tile-cts
 	$(STAGE) tile-grt $(TILE_IGNORE) --after tile-cts --output $(TILE_DONE)/5_1_grt.odb -- $(MAKE) --no-print-directory tile-grt
-	$(STAGE) tile-route $(TILE_IGNORE) --after tile-grt --output $(TILE_DONE)/5_route.odb -- $(MAKE) --no-print-directory tile-route
+	$(STAGE) tile-route $(TILE_IGNORE) --after tile-grt --output $(TILE_DONE)/5_route.odb -- $(MAKE) --no-print-directory tile-route TILE_THREADS=14
 	$(STAGE) tile-final $(TILE_IGNORE) --after tile-route -- $(MAKE) --no-print-directory tile-final
 	$(STAGE) tile-eco-swap $(TILE_IGNORE) --after tile-final --output $(TILE_DONE)/5_4_eco.odb -- $(MAKE) --no-print-directory tile-eco-swap
 	$(STAGE) tile-eco-loops $(TILE_IGNORE) --after tile-eco-swap --output $(TILE_DONE)/6_final.odb --output $(TILE_DONE)/6_final.v \
