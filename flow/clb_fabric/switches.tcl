@@ -64,11 +64,18 @@ foreach tile [$block getInsts] {
     if {$register eq ""} { error "no switch register drives [$tile getName]/$pin" }
 
     set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
-    # the scan swap keeps the left edge, so the sites are sized for the wider scan twin
+    # The scan swap and later resizing keep the left edge, so the sites are sized for the
+    # widest scan flop of the register's threshold voltage. Placement's design repair gave a
+    # west-side register, placed against its row's end cap, the next size up, which grew into
+    # the cap, and detailed placement, which may not move it, stopped (DPL-0033, top run 39).
     set width [[$register getMaster] getWidth]
-    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [[$register getMaster] getName] -> drive vt]} {
-      set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-      if {$twin ne "NULL"} { set width [expr {max($width, [$twin getWidth])}] }
+    if {[regexp {^(?:DFFHQNx|SDFHx)\d+_ASAP7_75t_(\w+)$} [[$register getMaster] getName] -> vt]} {
+      foreach drive {1 2 3 4} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        if {$twin ne "NULL"} { set width [expr {max($width, [$twin getWidth])}] }
+      }
+    } else {
+      error "switch register [$register getName] is a [[$register getMaster] getName], not a DFFHQN or SDFH flop"
     }
     if {$side eq "w"} {
       set x [expr {[$tile_box xMin] - $halo - $width}]
