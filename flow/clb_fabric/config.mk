@@ -135,5 +135,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # 41,932 violations and each pass took 12 to 14 minutes at ten threads (top run 15), so it
 # stopped after five. From a global route with tens of overflow (top run 31: 58) it may run
 # twenty passes; the tile, routed from none, needed twelve (tile_route_8).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The first route has 30 congestion iterations: with 10, top run 39's left 19 overflow, and
+# its database 30 after the stage's repair (single tracks over capacity on M4 to M7 in the
+# channel between the tile columns and at the tiles' edges beside it). A full route with more
+# iterations after the stage's balance and repair moved the clock routes (grt_probe_37), so
+# the iterations go to the first route, on which the balance and repair are then built.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
