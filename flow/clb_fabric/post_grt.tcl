@@ -74,4 +74,40 @@ proc fabric::calibrated_repair {} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count]]
 }
 
+# Setup repair after the calibrated repair, on the global routes' estimate as in the stage.
+# The calibrated repair's buffers sit on long nets between the tiles and their switches, and
+# in top run 40 they took the stage's setup of +4.8 ps to -80.4 ps (tile 6's rt_w_out[8] into
+# u_switch_1's register first). Buffer removal is left out, since it would take away the
+# buffers that the calibrated wire needs. Hold is repaired again only where it misses.
+proc fabric::setup_after_calibrated_repair {} {
+  set setup [sta::worst_slack_cmd max]
+  set margin [expr {$::env(SETUP_SLACK_MARGIN) * 1e-12}]
+  if {$setup >= $margin && [sta::worst_slack_cmd min] >= 0} {
+    puts "fabric: no setup repair after the calibrated repair"
+    return
+  }
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+  estimate_parasitics -global_routing
+  puts [format "fabric: after the setup repair, on the global routes: setup %.1f ps, hold %.1f ps, %d slew pins, %d new instances" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] \
+    [expr {[llength [$block getInsts]] - $before}]]
+  # the calibrated estimate once more, for the record; no repair follows it
+  lassign $::env(FLOW_SIGNAL_WIRE_RC) wire_r wire_c
+  set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
+  estimate_parasitics -placement
+  puts "fabric: calibrated estimate after the setup repair: [sta::max_slew_violation_count] slew pins, [sta::max_capacitance_violation_count] capacitance pins"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+}
+
 fabric::calibrated_repair
+fabric::setup_after_calibrated_repair
