@@ -11,58 +11,42 @@ two full adders on a carry chain, four registers) behind one-hot crossbars, conf
 ![routed tile](runs/clb_tile_routed.png)
 
 The routed top with its eight tiles (run 35 after the ECO, M7 in pink over the tiles, M6 in
-the bands and channels) is in runs/clb_fabric_routed.png.
+the bands and channels) is in runs/clb_fabric_routed.png, and top run 41 as detail-routed,
+before any ECO, in runs/clb_fabric_routed_41.png (written by flow/clb_fabric/picture.tcl).
 
 The design is **not signed off**. The last whole sign-off of the top is clb_fabric_6 (top run
 35 without the ECO, recorded), which failed only on two pending rows that had nothing left
-under them and were then removed. Since the last landing:
+under them and were then removed. The machine then came back without its build folder, so
+every database was made again from the committed files:
 
-- The ECO on the routed top finished for the first time (top_eco_35d). Design repair now
-  works only on the nets that miss a limit with the routed wires, on a wire estimate
-  calibrated to the top's routed slews (probe slew_cal_35), and the cells it leaves alone stay
-  locked. Sign-off's timing checks on its database (clb_fabric_7p, partial) pass every setup
-  and hold item: setup +6.1 ps at SS, hold +8.0 ps at FF, against -7.9 and -13.9 ps before.
-  Pins over the slew limit fell from 1,220 to 45 at SS. Its routing left 40 violations, 23 of
-  them shorts, so routing and LVS fail (22 shorts, clb_fabric_7e_lvs), and DRC has not been run on that database. Timed
-  flat, the same database misses setup by 147.4 ps at SS (flat_final_35e): a buffer that the
-  ECO put on a frame write data bit drives two tiles' pins with a slew that the tile's timing
-  view neither limited nor showed, which is why the view now limits it (next item).
-- The tile's timing view now gives every signal input the libraries' 320 ps slew limit
-  (tile_views_12). With it sign-off's electrical check on the ECO's database counts 177 pins
-  over the limit at SS, 132 of them tile inputs, worst the frame write data bit 16 of tile 7
-  at 1.467 ns, the path that flat timing missed (clb_fabric_7v, partial); slack still passes.
-- A reroute of the ECO's 40 spots first left 2,670 nets without wires (clb_fabric_7r,
-  void), and reconnecting a pin did not cure it (2,671 nets, top_eco_35g_a, stopped by the
-  stage's own check before it wrote a database). The cause is the guides: an incremental
-  global route gives none to a net whose pins did not move (probe guide_probe_tile). The ECO
-  now gives every net without a wire guides from a full global route and stops if one has
-  none. With that, a reroute with design repair on the tile inputs (241 buffers, one slew
-  pin left) routed its 3,112 nets for real, went 44,222 and 4,423 violations in two passes,
-  and stopped on a pin without an access point at its third, with no database
-  (top_eco_35g). The best top database is still the ECO's without a reroute
-  (top_final_35e).
-- The top's flow now repairs to 60% of the slew limit and to a hold margin of 15 ps
-  (top_route_36). The file of wire values that both levels named was never read by the flow's
-  loader, so every run estimated with the platform's wire alone. Top run 37 gave every stage
-  the calibrated wire, with the tile views that limit the tile's inputs: its global route
-  predicted 2 pins over the slew limit after routing (slew_pred_37), but placement's repair
-  put 2,265 buffers in, 480 overflow was left where the channel between the tile columns
-  meets the tiles' edges, and detailed routing, started from it against the rule of no
-  overflow, fell only to 2,289 violations in eight passes and was stopped (top_route_37d).
-  The stages now estimate with the platform's wire, and the global-route stage ends with a
-  repair of only the nets that miss a limit with the calibrated wire (156 nets, 423 buffers,
-  no congestion on run 36's global route, grt_repair_36).
-  Run 38, run 36's tree through that stage with the new views, ended with setup +13.2 ps and
-  hold +12.1 ps on the global routes, no pin over a limit with the calibrated wire and 2
-  overflow on M6 at the tiles' edges (top_route_38, slew_pred_38). It has not been
-  detail-routed; a first routing pass, stopped after it, left 29,324 violations, near the
-  26,111 of run 35, which routed clean (top_route_38p).
-- The ECO now leaves a routed database that meets every limit in its session as it is, so
-  that `make signoff` does not route a clean top again (tried on a copy of the final tile,
-  eco_clean_tile).
-- `make signoff` runs the ECO in place of the final stage, and can be stopped and started
-  again: each stage is stamped with the content of its inputs (`scripts/stage.py`). It also
-  builds the tile's GDS after the swaps again, which it had skipped.
+- The tile, rebuilt by `make signoff-tile-build` in 58 minutes (its detailed routing now at
+  14 threads, 36 minutes), signs off OPEN with every figure of clb_tile_10 (tile_route_9,
+  clb_tile_14); `make check-equiv-tile` and `make check-loops` pass on it (equiv_tile_10,
+  loop_timing_15).
+- `make signoff` reruns only the stages that a change reaches: build stages leave the
+  sign-off's configurations, the benches and (for the tile) the top's flow files out of their
+  keys, and the top's stages follow the tile's views, not its sign-off.
+- The top was placed for the first time with the tile views that limit the tile inputs and
+  with the platform's wire in every stage (runs 39 to 41, runs/top_route.rst). A switch
+  register upsized into its row's end cap stopped placement, so the switch registers' sites
+  are now sized for the widest scan flop. The first global route now has 30 congestion
+  iterations (run 39: 30 overflow left; run 40: none). The global-route stage's calibrated
+  repair had cost run 40 its setup (+4.8 to -80.4 ps), so the stage now repairs setup after
+  it: run 41 ends at +5.0 ps setup and +10.0 ps hold on the global routes, with no overflow
+  and no pin over a limit with the calibrated wire.
+- Run 41 was detail-routed from no overflow: 41 violations after 20 passes, 33 of them on M6
+  and V6 in the channel between the tile columns at the tiles' edges (x = 100 to 140 um,
+  y = 220 to 260 um), the spot where runs 37 to 39 overflowed (top_route_41d). With the
+  extracted wires it misses setup by 71.7 ps on switch register inputs from tile outputs and
+  hold by 2.4 ps, with 5 slew pins; the ECO's session repaired that to +6.1 ps and +10.0 ps
+  by sizing and hold buffers, and was stopped in its routing for the session's end
+  (top_eco_41). Run 41 has no GDS or sign-off.
+- Run 41 was made by hand from run 40's tree after the hook changed, so the stamps of the
+  top's stages do not cover it: the next `make signoff` builds the top again from
+  synthesis, which gave the same placement and tree in runs 39 and 40.
+- The earlier top databases (top_final_35e after the ECO: 40 routing violations, 22 LVS
+  shorts, 177 slew pins with the tile views that limit the tile inputs, clb_fabric_7v) went
+  with the build folder; their figures stay in the tables below and in `signoff/pending`.
 
 RTL freeze is declared in runs/rtl_freeze.rst at commit f7f5c88, with one later change
 listed there. Every open item is listed in `signoff/pending` with its figure.
@@ -71,15 +55,15 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +7.4 ps (SS), hold +5.9 ps (FF), both modes, after 7 and 27 threshold-voltage swaps on the routed tile | signoff clb_tile_10 |
+| Fabric clock, tile, routed | 1.176 ns, both modes, SS and FF | setup +7.4 ps (SS), hold +5.9 ps (FF), both modes, after 7 and 27 threshold-voltage swaps on the routed tile; the rebuilt tile gives the same | signoff clb_tile_10, clb_tile_14 |
 | Tile clock tree | skew and latency reported | skew 32.5 ps, latency 214.9 ps (SS), port skew 21.7 ps | signoff clb_tile_10 |
 | Top clock tree | every top register within 5% of the period (58.8 ps) of the mean arrival, clock slew at most 60 ps at TT | routed top of run 35: sign-off's clocks check passes, port registers within 41.7 ps of the mean at SS, clock slew at most 34.5 ps at TT | signoff clb_fabric_6 (runs/top_route.rst) |
-| Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +13.2 ps, hold +12.1 ps on global-route parasitics after the stage's repair and the calibrated repair, 2,848 hold buffers after the tree and 293 at global route, no pin over a limit with the calibrated wire, 2 overflow (tile_views_12) | top_route_38, slew_pred_38 |
+| Fabric clock, top, at global route | 1.176 ns, SS and FF | setup +5.0 ps, hold +10.0 ps on global-route parasitics after the stage's repair, the calibrated repair and the setup repair after it; 3,606 hold buffers after the tree; no pin over a limit with the calibrated wire; 0 overflow (tile views of tile_route_9) | top_route_41 |
 | Fabric clock, top, placed | WNS no worse than -59 ps at placement | +119.8 ps with ideal clocks, BUFx2 port buffers and the narrow tx box (top_place_29: +50.6 ps; top_place_27: +25.2 ps) | top_place_30 |
 | Fabric clock, across the boundary, placed | WNS no worse than -59 ps | setup +7.5 ps (SS), hold -1.1 ps (FF), ideal clocks; timed without wire parasitics (the fault traced in runs/checks.rst) | `make top-flat-timing` (top_place_10) |
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | after the ECO: func setup -147.4 ps and hold -4.2 ps (SS) through a tile input whose slew the tile's view did not limit (the views of tile_views_12 do, and sign-off then counts it, clb_fabric_7v); func FF and shift met (open). Before the ECO: func setup -7.9 ps, hold -9.8 ps (SS) and -13.9 ps (FF), the top's own paths | `make flat-timing-final` (flat_final_35e, flat_final_35) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | with the ECO: setup +6.1 ps (SS, func), hold +8.0 ps (FF), every mode and corner met with the tile's timing view (routing still open, see below), but flat timing misses setup by 147.4 ps at SS through a tile input (flat_final_35e), which sign-off sees as a slew miss with the tile views of tile_views_12 (clb_fabric_7v); without the ECO setup -7.9 ps and hold -13.9 ps | signoff clb_fabric_7p (partial), clb_fabric_6 |
-| Top routing | no overflow, then GDS | global route 0 overflow, detailed route 0 violations, and sign-off's routing, LVS and DRC (184 of 920 windows) pass without the ECO; the ECO's routing leaves 40 violations, 23 of them shorts (open) | top_route_35d, signoff clb_fabric_6, clb_fabric_7p |
+| Top routing | no overflow, then GDS | run 41: global route 0 overflow, detailed route 41 violations after 20 passes, in the channel between the tile columns (open); run 35: detailed route 0 violations, and sign-off's routing, LVS and DRC (184 of 920 windows) passed without the ECO, whose routing left 40 violations | top_route_41d, top_route_35d, signoff clb_fabric_6, clb_fabric_7p |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
