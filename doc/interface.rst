@@ -193,12 +193,15 @@ Minimum length. Each reset must be held low for at least 64 ns: 13 ``pclk`` cycl
 and one complete APB handshake in flight. The resets may be asserted in any order and
 may overlap.
 
-Clear pass. Leaving fabric reset, the frame engine writes zero data and zero check bits
-to frame f of every region at once, for f = 0 to 48, one frame number per cycle. Until
-the pass ends, ``rx_ready`` and ``tx_valid`` are low in both modes, every tile's
-``byp_en`` is low, the scrubber is idle, and IRQ_STATUS.READY is 0. An APB access to a
-fabric-side register during fabric reset or the clear pass completes at once with
-PSLVERR and has no effect.
+Clear pass. Leaving fabric reset, the frame engine writes zero data and zero check bits to
+frame f of every region at once, for f = 0 to 48, one frame number per cycle. Counting the
+first edge that samples ``fab_rst_n`` high as edge 1, the reset synchroniser releases the
+fabric side after edge 3 and the writes of frames 0 to 48 are launched on edges 4 to 52.
+The pass ends with the last launch, and ``rx_ready`` is first high after edge 53, one edge
+before the write of frame 48 loads. Until the pass ends, ``rx_ready`` and ``tx_valid`` are
+low in both modes, every tile's ``byp_en`` is low, the scrubber is idle, and
+IRQ_STATUS.READY is 0. An APB access to a fabric-side register during fabric reset or the
+clear pass completes at once with PSLVERR and has no effect.
 
 Frame address map
 ~~~~~~~~~~~~~~~~~
@@ -214,8 +217,8 @@ Region    Contents                               Frames
 ========  =====================================  ============
 
 Column 0 is the west column, row 0 the southern row. An address that names no frame is
-outside the map. A write to it changes nothing, and a read returns zero data with the
-address error flag.
+outside the map. A write to it changes nothing, and a read returns zero data and zero
+check bits with the address error flag, and sets no ERR_STATUS bit.
 
 Every frame holds 64 data bits and 8 check bits of a (72, 64) SEC-DED code. The column
 of data bit i, ``H[i]``, is an 8-bit value. The 56 values with three bits set, in
@@ -257,15 +260,19 @@ region 0 frames 0 to 4N-1, regions 1 to 7 alike, then region 8 frames 0 to 48, a
 starts again. A pass is 8 * 4N + 49 = 433 reads and takes 4 * 433 = 1,732 cycles at N =
 12 (1,988 at N = 14), whatever the host does. A read launched at edge 0 has its result
 at edge 4. On SEC, the scrubber launches a write-back of the corrected data with freshly
-computed check bits at edge 7 (cycle 1 of the second slot after the read). On DED it
-writes nothing back, sets ERR_STATUS.DED and records the address in ERR_ADDRESS.
+computed check bits at edge 7 (cycle 1 of the second slot after the read). It also sets
+ERR_STATUS.SEC and records the address in ERR_ADDRESS[25:16], whether or not the
+write-back is cancelled later. On DED it writes nothing back, sets ERR_STATUS.DED and
+records the address in ERR_ADDRESS[9:0]. Host reads set neither register. They report SEC
+and DED only in their own result.
 
 A host write or raw write to frame F launched after the scrub read of F cancels that
 frame's write-back. With the slot schedule these are the host launches at edges 2 and 6
 after the read launch. A host write launched before the scrub read is seen by the read.
 Clearing SCRUB_EN takes effect at the next slot boundary. A scrub read already launched
 completes, and its write-back is launched or cancelled by the same rule as when SCRUB_EN
-is set. Setting it starts a new pass at region 0 frame 0.
+is set. Setting it while it is clear starts a new pass at region 0 frame 0. Writing 1
+while it is set changes nothing.
 
 Routing switches
 ~~~~~~~~~~~~~~~~
@@ -328,18 +335,25 @@ Entries      Selects
 Frame 48 holds 18 selects. The remaining data bits of the top frames are stored and read
 back and drive nothing.
 
+The carry chains run north through each column without a switch. ``carry_in`` of each
+cluster of tile (c, r) is ``carry_out`` of the same cluster of tile (c, r - 1), and 0 in
+row 0. ``carry_out`` of row 3 drives nothing.
+
 Streams
 ~~~~~~~
 
 Both streams transfer on an edge where valid and ready are both high. The mode in force,
 LOAD or RUN, is a ``fab_clk`` register reset to LOAD by the fabric reset alone.
 
-Rx holds up to three beats: the port register and a two-entry skid buffer. ``rx_ready`` is
-high after an edge only if the beats held after that edge, not counting one that may
-enter the port register on that edge, are at most one, and no mode request is pending,
-and the clear pass has ended. Tx holds up to seven beats: a six-entry buffer and the
-output register. ``tx_valid`` and ``tx_data`` change only on an edge where ``tx_valid``
-is low or ``tx_ready`` is high.
+Rx holds up to three beats: the port register and a two-entry skid buffer. A beat moves
+from the port register into the skid buffer on the next edge at which the skid buffer has
+room, counting an entry taken on that edge, and both modes take only the oldest
+skid-buffer entry, so a beat taken on edge e is popped, or taken by the engine, on edge e
++ 2 at the earliest. ``rx_ready`` is high after an edge only if the beats held after that
+edge, not counting one that may enter the port register on that edge, are at most one, and
+no mode request is pending, and the clear pass has ended. Tx holds up to seven beats: a
+six-entry buffer and the output register. ``tx_valid`` and ``tx_data`` change only on an
+edge where ``tx_valid`` is low or ``tx_ready`` is high.
 
 LOAD mode. Each rx beat is one frame command, at most one per slot:
 
@@ -365,17 +379,22 @@ RUN mode. The rx data, valid and ready and the tx data, valid and ready become f
 sources and sinks (see Routing switches). The rx unit pops a beat on an edge only if the
 rx fabric ready sink register was high before that edge. The popped beat is on SRC[255:0]
 with SRC[256] high for exactly one cycle after the edge. SRC[255:0] holds the last popped
-beat between pops. The tx unit takes every beat whose tx fabric valid sink register is
-high into its buffer on the next edge. The tx fabric ready source is high after an edge
-only while at least 4 buffer entries would be free after that edge, counting a beat in
-the sink registers as one.
+beat between pops. It is not reset. It holds its power-up value until the first pop, and
+the last popped beat across LOAD mode and resets, so a configuration qualifies it by
+SRC[256]. The tx unit takes every beat whose tx fabric valid sink register is high into
+its buffer on the next edge. The output register takes the oldest buffer entry on every
+edge where ``tx_valid`` is low or ``tx_ready`` is high, so a beat that enters the buffer
+on edge e is on ``tx_valid`` after edge e + 1 at the earliest. The tx fabric ready source
+is high after an edge only while at least 4 buffer entries would be free after that edge,
+counting a beat in the sink registers as one.
 
 Ready latency. Through one switch register in each direction, a fabric consumer whose
 ready register falls on edge e can still receive beats at its input registers on edges
 e + 1 to e + 3, and a fabric producer may still present beats to the sink registers on
 the 3 edges after the tx fabric ready source falls. A configuration must accept those
 beats on rx and must stop presenting beats on tx within those 3 edges. A tx beat that
-arrives while the buffer is full is dropped and sets ERR_STATUS.TX_OVERFLOW.
+arrives while the buffer holds six entries is dropped, even when the output register takes
+an entry on that edge, and sets ERR_STATUS.TX_OVERFLOW.
 
 Mode switch. A write to MODE_REQUEST with a mode other than the one in force sets
 STATUS.PENDING. The stream units then:
@@ -422,18 +441,32 @@ Offset   Register         Type  Fields
 0x048    FRAME_CHECK      RW    [7:0] check bits
 =======  ===============  ====  ======================================================
 
+Fabric-side registers without a reset value in the table reset to 0 with ``fab_rst_n``.
+Bits outside the listed fields read as 0 and ignore writes.
+
 cfg_irq = (IRQ_STATUS[0] and IRQ_ENABLE[0]) or (IRQ_STATUS[1] and IRQ_ENABLE[1]), from a
 register.
 
 A write to FRAME_COMMAND launches the command with FRAME_ADDRESS, FRAME_DATA and, for a
 raw write, FRAME_CHECK, and completes once the command has launched (write) or its result
 is in FRAME_DATA, FRAME_CHECK and FRAME_RESULT (read). A read loads the corrected data and
-the stored check bits. A command outside the map sets FRAME_RESULT[2] and completes with
-PSLVERR. A FRAME_COMMAND of 0 does nothing. A MODE_REQUEST while PENDING is set completes
-with PSLVERR and changes nothing; one for the mode in force changes nothing.
+the stored check bits. A write or raw write leaves FRAME_RESULT[1:0] at 0. A command
+outside the map sets FRAME_RESULT[2] and completes with PSLVERR. A read command outside
+the map also loads zero into FRAME_DATA and FRAME_CHECK. A FRAME_COMMAND of 0 does
+nothing. A MODE_REQUEST while PENDING is set completes with PSLVERR and changes nothing;
+one for the mode in force changes nothing.
 
-Every APB access completes in at most 64 ``pclk`` cycles from its setup phase. Register
-updates made by one access are seen by every later access.
+An access to a fabric-side register completes at most 6 ``pclk`` cycles and 12 ``fab_clk``
+cycles after its setup phase begins. The request toggles on the second ``pclk`` edge. Up
+to one ``fab_clk`` cycle later the first synchroniser stage samples it, and the second
+stage, the command register, up to 4 edges to a host slot and 5 edges from a read's launch
+to the acknowledge toggle follow. Up to one ``pclk`` cycle later the first stage of the
+other synchroniser samples the toggle, and the second stage, the PREADY register and the
+edge that samples PREADY follow. Every APB access therefore completes in at most 64
+``pclk`` cycles from its setup phase while the ``fab_clk`` period is less than 59/12
+(4.92) times the ``pclk`` period, that is with ``fab_clk`` above 40.7 MHz when ``pclk``
+runs at 200 MHz. Register updates made by one access are seen by every later access,
+including the IRQ_STATUS copy of an ERR_STATUS write.
 
 Scan
 ----
