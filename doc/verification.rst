@@ -594,6 +594,13 @@ only through its effects: no beat lost, repeated or taken in the wrong mode. The
 monitor checks 49 edges after a fabric reset release, a lower bound on the clear pass.
 The carry between tiles and scan are not exercised.
 
+The APB master drives PSEL and PENABLE with nonblocking assignments just after a ``pclk``
+edge, and under Verilator 5.046 the fabric's port registers take them on that same edge, so
+every access starts one ``pclk`` cycle early in the bench (run apb_latency_1). The master
+also counts its 64 cycles from the access phase, not from the setup phase. Its access
+bound is therefore two cycles looser than the Interface chapter's, and no run uses a
+``fab_clk`` period near the condition on that bound.
+
 Running
 -------
 
