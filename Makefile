@@ -77,9 +77,10 @@ signoff: signoff-tile signoff-top signoff-scripts
 STAGE := python3 scripts/stage.py
 
 # Tracked files that no build stage reads: the sign-off configurations and pending list, the
-# sign-off's design files and the benches. The tile's build stages read none of the top's
-# flow files and constraints either. Editing these files reruns no build stage.
-BUILD_IGNORE := --ignore 'signoff/*' --ignore 'designs/*' --ignore 'tb/*'
+# sign-off's design files, the benches and the metastability characterisation. The tile's
+# build stages read none of the top's flow files and constraints either. Editing these files
+# reruns no build stage.
+BUILD_IGNORE := --ignore 'signoff/*' --ignore 'designs/*' --ignore 'tb/*' --ignore 'scripts/metastability/*'
 TILE_IGNORE := $(BUILD_IGNORE) --ignore 'flow/clb_fabric/*' --ignore flow/top.mk --ignore 'constraints/clb_fabric_*'
 
 # The stages of tile-back run one at a time, and its GDS is left out because tile-eco-swap
@@ -148,6 +149,7 @@ signoff-scripts:
 	$(STAGE) flat-timing-final --after check-loops -- $(MAKE) --no-print-directory flat-timing-final
 	$(STAGE) top-ir --after flat-timing-final --output build/top/ir/ir_report.txt -- $(MAKE) --no-print-directory top-ir
 	$(STAGE) views --after top-ir --output $(HANDOFF)/MANIFEST.txt -- $(MAKE) --no-print-directory views
+	$(STAGE) metastability --after views --output build/metastability/sdfh_ss.json -- $(MAKE) --no-print-directory metastability
 
 # both levels' final netlists flat, each instance with the tile's extracted parasitics
 flat-timing-final:

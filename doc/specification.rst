@@ -40,6 +40,72 @@ which are the only flops without scan. From there each is a synchronous reset, b
 the kit's scan flops have no asynchronous reset. The fabric reset reaches each tile's
 ``rst_n`` through one register per tile.
 
+Synchronisers
+~~~~~~~~~~~~~
+
+Five bits of the APB crossing change clock, each through its own two-flop
+synchroniser (``clb_sync``): the request toggle into ``fab_clk``, and the acknowledge
+toggle, READY (the end of the clear pass) and ERR_STATUS.SEC and DED into ``pclk``. The
+command and response words that the toggles qualify are held and not synchronised. Both
+stages are SDFHx1 (LVT) scan flops, with the synchronous reset's NOR2x1 between them.
+
+A first stage that samples its input while it changes can go metastable, and it must
+resolve before the second stage's setup time at the next edge. At SS (0.63 V, 100 C) the
+request's settling time is the 1,176 ps period less the first stage's clock-to-QN delay
+(67.7 ps), the reset gate (15.8 ps), the second stage's setup time (24.4 ps) and the setup
+uncertainty (35 ps), which leaves 1,033.1 ps, and the wire and clock skew take 0.5 ps of
+it. These are the figures of the routed top of run 41, timed with its extracted wires and
+derates (run settle_41):
+
+===========================  =======  =======  =============
+Synchroniser                 Into     Period   Settling time
+===========================  =======  =======  =============
+request                      fab_clk  1,176    1,032.6
+acknowledge                  pclk     5,000    4,855.8
+READY, SEC, DED (worst)      pclk     5,000    4,847.4
+===========================  =======  =======  =============
+
+The kit's Liberty gives no resolution time constant, so it was taken from transient
+simulations of the kit's extracted SDFHx1 netlist with its SS models at 0.63 V and 100 C
+(``make metastability``, run sync_meta_1). Near the data-to-clock offset d0 at which the
+flop balances, the clock-to-QN delay grows as t = a - tau ln(|d - d0| / 1 s). Data rising
+is the worse direction, with tau = 12.17 ps and a = -257.6 ps over |d - d0| of 1e-16 to
+2.2e-15 s (12.10 ps falling). A flop is still unresolved at t after its clock edge only
+for data inside a window W(t) = 2 exp((a - t) / tau), so a synchroniser fails on average
+once in::
+
+    MTBF = 1 / (f_clock * f_data * W(t))
+
+where t is the simulated clock-to-QN delay with the data well ahead of the clock (71.0 ps)
+plus the settling time. A signal can change at most once per edge of its own clock, so
+f_data is taken as 200 MHz for the request and 850 MHz for the signals from ``fab_clk``.
+The real rates are far lower: the request and acknowledge toggle once per fabric-side
+access, which takes at least 7 ``pclk`` cycles at the rated clocks (run apb_latency_2),
+READY changes only with the fabric reset, and SEC and DED are set by the scrubber and
+cleared by APB writes.
+
+===========================  ========  ========  ============  ==============
+Synchroniser                 f_clock   f_data    W(t) (s)      MTBF (years)
+===========================  ========  ========  ============  ==============
+request                      850 MHz   200 MHz   5.2e-49       3.6e23
+acknowledge                  200 MHz   850 MHz   1.8e-185      1.0e160
+READY, SEC, DED (each)       200 MHz   850 MHz   3.5e-185      5.2e159
+===========================  ========  ========  ============  ==============
+
+The fabric's target is an MTBF of at least 1e9 years for all its synchronisers together, a
+rate of 1.1e-4 FIT, so that a fleet of a million parts running for ten years expects 0.01
+failures. The request synchroniser sets the total and meets the target with 14 orders of
+magnitude to spare. Extrapolated from the deepest simulated point (W = 2e-16 s at 190.7
+ps), it would still meet it with tau up to 22.0 ps, 1.8 times the fitted value. At the IR
+drop limit at peak power, 2.4% below 0.63 V (0.615 V), the fit gives tau = 12.81 ps and,
+with the same settling time, 5e21 years (run sync_meta_3). Two stages are therefore kept.
+
+The estimate rests on a fit over resolution times of up to 220 ps, extrapolated to 1.1 ns,
+and the local tau still rose from 12.07 to 12.21 ps over the deepest decade. ``fab_clk``
+falls 588 ps after the edge, after which a late resolution takes place in the slave latch,
+whose time constant was not simulated on its own. The simulation covers one corner with a
+lumped 2.04 fF load and ideal 20 ps input ramps, without mismatch, noise or ageing.
+
 Tile
 ----
 

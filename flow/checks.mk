@@ -4,7 +4,7 @@ CHECKS_WORK := $(CHECKS_ROOT)/build/checks
 CHECKS_TILE_RESULTS := $(CHECKS_ROOT)/build/tile/results/asap7/clb_tile/base
 CHECKS_TOP_RESULTS := $(CHECKS_ROOT)/build/top/results/asap7/clb_fabric/base
 
-.PHONY: check-fourstate check-scan-tile check-scan-top check-vt check-equiv-tile
+.PHONY: check-fourstate check-scan-tile check-scan-top check-vt check-equiv-tile metastability
 
 # four-state reset, on the synthesised top with every tile inside
 # FOURSTATE_TILE may also list the tile RTL, package first.
@@ -53,3 +53,9 @@ check-clocks:
 	  CLOCK_LIBS=$(CHECKS_ROOT)/build/views/clb_tile_$$corner.lib \
 	  openroad -no_splash -threads 4 -exit $(CHECKS_ROOT)/scripts/clock_report.tcl || exit 1; \
 	done
+
+# resolution time constant of the synchroniser flop at SS, for the clocking section's MTBF
+METASTABILITY_JOBS ?= 6
+
+metastability:
+	python3 $(CHECKS_ROOT)/scripts/metastability/characterise.py --out build/metastability --jobs $(METASTABILITY_JOBS)

@@ -65,7 +65,8 @@ to_ns = "run_end_ns"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.acknowledge", "u_cdc.request", "u_engine.clear_done", "u_registers.error_status"]
-reason = "request and acknowledge toggles, the clear-done flag and the error status, each through a three-flop synchroniser into the other clock"
+stages = 2
+reason = "request and acknowledge toggles, the clear-done flag and the error status, each through a two-flop synchroniser (clb_sync) into the other clock. Settling time and MTBF at SS are derived in the specification's clocking section"
 
 [[crossing]]
 scheme = "reset"

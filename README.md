@@ -64,6 +64,7 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | Fabric clock, across the boundary, routed | 1.176 ns, both modes, SS and FF | after the ECO: func setup -147.4 ps and hold -4.2 ps (SS) through a tile input whose slew the tile's view did not limit (the views of tile_views_12 do, and sign-off then counts it, clb_fabric_7v); func FF and shift met (open). Before the ECO: func setup -7.9 ps, hold -9.8 ps (SS) and -13.9 ps (FF), the top's own paths | `make flat-timing-final` (flat_final_35e, flat_final_35) |
 | Fabric clock, top, routed | 1.176 ns, both modes, SS and FF | with the ECO: setup +6.1 ps (SS, func), hold +8.0 ps (FF), every mode and corner met with the tile's timing view (routing still open, see below), but flat timing misses setup by 147.4 ps at SS through a tile input (flat_final_35e), which sign-off sees as a slew miss with the tile views of tile_views_12 (clb_fabric_7v); without the ECO setup -7.9 ps and hold -13.9 ps | signoff clb_fabric_7p (partial), clb_fabric_6 |
 | Top routing | no overflow, then GDS | run 41: global route 0 overflow, detailed route 41 violations after 20 passes, in the channel between the tile columns (open); run 35: detailed route 0 violations, and sign-off's routing, LVS and DRC (184 of 920 windows) passed without the ECO, whose routing left 40 violations | top_route_41d, top_route_35d, signoff clb_fabric_6, clb_fabric_7p |
+| Synchroniser MTBF | at least 1e9 years for all synchronisers together, at SS (specification, Synchronisers) | two-flop synchronisers; request into fab_clk 3.6e23 years at its 1,032.6 ps settling time, tau 12.17 ps, with a change on every pclk edge; the pclk side above 1e159 years | settle_41, sync_meta_1 (runs/synchronisers.rst) |
 | Frame throughput | one frame every 4 cycles | 4.00 cycles a frame | fabric bench `test=workload` |
 | Scrub pass | at most 2,048 cycles | 1,732 cycles | fabric bench `test=workload` |
 | Tile size | the trial synthesis figure in the specification (Size) | 25,621 cells synthesised at N = 12; size check passes at 24,320 without buffers and ties (at most 75,000) | signoff clb_tile_2, size_tile |
@@ -87,7 +88,7 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 | `model/` | Murphi models of the frame engine (`make model`, outside CI) |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | OpenROAD-flow-scripts settings and the project's own hooks |
-| `scripts/` | project checks: floorplan, four-state, scan shift, SLVT share, flat timing, IR report |
+| `scripts/` | project checks: floorplan, four-state, scan shift, SLVT share, flat timing, IR report, synchroniser metastability |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design files for the sign-off command |
 | `doc/` | specification, interface, integration notes, verification, design review |
@@ -97,7 +98,8 @@ listed there. Every open item is listed in `signoff/pending` with its figure.
 
 The build needs the tools installed on the machine: OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD and OpenSTA, Yosys with its slang front end, Verilator, Icarus Verilog,
-KLayout and rumur (for `make model`). The project's sign-off is the installed command
+KLayout, rumur (for `make model`), and ngspice 45 with the kit's transistor netlists, SS
+models and compiled BSIM-CMG model (for `make metastability`). The project's sign-off is the installed command
 `signoff`; only its SIGNOFF PASS counts as signed off. Two of its items are open as faults of
 the command itself ('tool:' rows in `signoff/pending`), each with a smaller check of the
 project's own in its place: the timer's loop cuts in the tile (`make check-loops`), and
@@ -123,6 +125,7 @@ the tile's equivalence of the routing outputs (`make check-equiv-tile`).
     make check-loops      # the routed tile timed with every breakpoint opened
     make loop-hops        # breakpoint hop delays of the routed tile, for a configuration tool
     make views            # hand-off views of both levels
+    make metastability    # resolution time constant of the synchroniser flop at SS (ngspice)
     make model            # Murphi models of the frame engine
     make signoff          # every level, then the sign-off command
 
