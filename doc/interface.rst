@@ -208,13 +208,13 @@ Frame address map
 
 A frame address is 10 bits, ``{region[3:0], frame[5:0]}``.
 
-========  =====================================  ============
-Region    Contents                               Frames
-========  =====================================  ============
+========  ======================================  ============
+Region    Contents                                Frames
+========  ======================================  ============
 0 to 7    tile at column c, row r, region 4c + r  0 to 4N-1
-8         switch selects (top frames)            0 to 48
-9 to 15   none                                   none
-========  =====================================  ============
+8         switch selects (top frames)             0 to 48
+9 to 15   none                                    none
+========  ======================================  ============
 
 Column 0 is the west column, row 0 the southern row. An address that names no frame is
 outside the map. A write to it changes nothing, and a read returns zero data and zero
@@ -348,12 +348,12 @@ LOAD or RUN, is a ``fab_clk`` register reset to LOAD by the fabric reset alone.
 Rx holds up to three beats: the port register and a two-entry skid buffer. A beat moves
 from the port register into the skid buffer on the next edge at which the skid buffer has
 room, counting an entry taken on that edge, and both modes take only the oldest
-skid-buffer entry, so a beat taken on edge e is popped, or taken by the engine, on edge e
-+ 2 at the earliest. ``rx_ready`` is high after an edge only if the beats held after that
-edge, not counting one that may enter the port register on that edge, are at most one, and
-no mode request is pending, and the clear pass has ended. Tx holds up to seven beats: a
-six-entry buffer and the output register. ``tx_valid`` and ``tx_data`` change only on an
-edge where ``tx_valid`` is low or ``tx_ready`` is high.
+skid-buffer entry, so a beat taken on edge e is popped, or taken by the engine, on edge
+e + 2 at the earliest. ``rx_ready`` is high after an edge only if the beats held after
+that edge, not counting one that may enter the port register on that edge, are at most
+one, and no mode request is pending, and the clear pass has ended. Tx holds up to seven
+beats: a six-entry buffer and the output register. ``tx_valid`` and ``tx_data`` change
+only on an edge where ``tx_valid`` is low or ``tx_ready`` is high.
 
 LOAD mode. Each rx beat is one frame command, at most one per slot:
 

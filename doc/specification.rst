@@ -22,13 +22,13 @@ the floorplan, the power grid and the derivation of the main sizes and margins.
 Clocks and modes
 ----------------
 
-=======  =====  ===================  ========  ==========================================
-Clock    Port   func                 shift     Logic
-=======  =====  ===================  ========  ==========================================
-fab_clk  fab_clk  1.176 ns (850 MHz)  10 ns     tiles, frame engine, scrubber, switches,
-                                               streams
-pclk     pclk   5.0 ns (200 MHz)     10 ns     APB slave and its half of the crossing
-=======  =====  ===================  ========  ==========================================
+=======  =======  ===================  ========  ==========================================
+Clock    Port     func                 shift     Logic
+=======  =======  ===================  ========  ==========================================
+fab_clk  fab_clk  1.176 ns (850 MHz)   10 ns     tiles, frame engine, scrubber, switches,
+                                                 streams
+pclk     pclk     5.0 ns (200 MHz)     10 ns     APB slave and its half of the crossing
+=======  =======  ===================  ========  ==========================================
 
 The clocks are asynchronous. The modes are ``func`` and ``shift``, with ``scan_en`` held
 at 0 and 1 by case analysis, and ``test_mode`` held with it at the top. Setup is signed
@@ -68,8 +68,8 @@ READY, SEC, DED (worst)      pclk     5,000    4,847.4
 The kit's Liberty gives no resolution time constant, so it was taken from transient
 simulations of the kit's extracted SDFHx1 netlist with its SS models at 0.63 V and 100 C
 (``make metastability``, run sync_meta_1). Near the data-to-clock offset d0 at which the
-flop balances, the clock-to-QN delay grows as t = a - tau ln(|d - d0| / 1 s). Data rising
-is the worse direction, with tau = 12.17 ps and a = -257.6 ps over |d - d0| of 1e-16 to
+flop balances, the clock-to-QN delay grows as t = a - tau ln(abs(d - d0) / 1 s). Data rising
+is the worse direction, with tau = 12.17 ps and a = -257.6 ps over abs(d - d0) of 1e-16 to
 2.2e-15 s (12.10 ps falling). A flop is still unresolved at t after its clock edge only
 for data inside a window W(t) = 2 exp((a - t) / tau), so a synchroniser fails on average
 once in::

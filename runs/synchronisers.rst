@@ -76,16 +76,16 @@ finishes in 0.4 s. Changes of method, tolerances, gmin and rshunt had all stalle
 Run sync_meta_1, at 0.63 V and 100 C with 2.04 fF on QN (one NOR2x1 input, one SDFHx1 SI
 pin and 0.5 fF of wire) and 20 ps ramps, 176 ngspice runs in 430 s at 6 jobs:
 
-============================  ================  ================
-Figure                        D rising          D falling
-============================  ================  ================
-tau                           12.167 ps         12.101 ps
-a                             -257.56 ps        -256.21 ps
-fit range, abs(d - d0)        1e-16 to 2.2e-15 s, 5 points
-largest residual              0.087 ps          0.113 ps
-clock to QN, data early       71.0 ps           70.3 ps
-Liberty clock to QN           66.5 ps           67.2 ps
-============================  ================  ================
+============================  ====================  ====================
+Figure                        D rising              D falling
+============================  ====================  ====================
+tau                           12.167 ps             12.101 ps
+a                             -257.56 ps            -256.21 ps
+fit range, abs(d - d0)        1e-16 to 2.2e-15 s    1e-16 to 2.2e-15 s
+largest residual              0.087 ps              0.113 ps
+clock to QN, data early       71.0 ps               70.3 ps
+Liberty clock to QN           66.5 ps               67.2 ps
+============================  ====================  ====================
 
 The local tau between neighbouring offsets still rises with depth (10.3, 11.5, 12.07 and
 12.21 ps at 1e-13, 1e-14, 1e-15 s and the deepest pair, data rising), so the fit uses only
