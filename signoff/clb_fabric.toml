@@ -66,7 +66,7 @@ to_ns = "run_end_ns"
 scheme = "synchroniser"
 from = ["u_cdc.acknowledge", "u_cdc.request", "u_engine.clear_done", "u_registers.error_status"]
 stages = 2
-reason = "request and acknowledge toggles, the clear-done flag and the error status, each through a two-flop synchroniser (clb_sync) into the other clock. Settling time and MTBF at SS are derived in the specification's clocking section"
+reason = "request and acknowledge toggles, the clear-done flag and the error status, each through a two-flop synchroniser (clb_sync) into the other clock. Settling time and MTBF at SS are derived in the Wurren-CLB specification, section Synchronisers"
 
 [[crossing]]
 scheme = "reset"
