@@ -77,10 +77,11 @@ signoff: signoff-tile signoff-top signoff-scripts
 STAGE := python3 scripts/stage.py
 
 # Tracked files that no build stage reads: the sign-off configurations and pending list, the
-# sign-off's design files, the benches and the metastability characterisation. The tile's
-# build stages read none of the top's flow files and constraints either. Editing these files
-# reruns no build stage.
-BUILD_IGNORE := --ignore 'signoff/*' --ignore 'designs/*' --ignore 'tb/*' --ignore 'scripts/metastability/*'
+# sign-off's design files, the benches, the own checks' make file and the metastability
+# characterisation. The tile's build stages read none of the top's flow files and constraints
+# either. Editing these files reruns no build stage.
+BUILD_IGNORE := --ignore 'signoff/*' --ignore 'designs/*' --ignore 'tb/*' --ignore flow/checks.mk \
+	--ignore 'scripts/metastability/*'
 TILE_IGNORE := $(BUILD_IGNORE) --ignore 'flow/clb_fabric/*' --ignore flow/top.mk --ignore 'constraints/clb_fabric_*'
 
 # The stages of tile-back run one at a time, and its GDS is left out because tile-eco-swap
