@@ -41,9 +41,10 @@ every database was made again from the committed files:
   hold by 2.4 ps, with 5 slew pins; the ECO's session repaired that to +6.1 ps and +10.0 ps
   by sizing and hold buffers, and was stopped in its routing for the session's end
   (top_eco_41). Run 41 has no GDS or sign-off.
-- Run 41 was made by hand from run 40's tree after the hook changed, so the stamps of the
-  top's stages do not cover it: the next `make signoff` builds the top again from
-  synthesis, which gave the same placement and tree in runs 39 and 40.
+- Run 41 was made by hand from run 40's tree after the hook changed. The top's stages, run
+  from synthesis after the Makefile changes that followed, reproduced it through global
+  route with every figure the same (top_route_42), so the stamps now cover the top up to
+  global route.
 - The earlier top databases (top_final_35e after the ECO: 40 routing violations, 22 LVS
   shorts, 177 slew pins with the tile views that limit the tile inputs, clb_fabric_7v) went
   with the build folder; their figures stay in the tables below and in `signoff/pending`.
