@@ -22,7 +22,8 @@ every database was made again from the committed files:
 - The tile, rebuilt by `make signoff-tile-build` in 58 minutes (its detailed routing now at
   14 threads, 36 minutes), signs off OPEN with every figure of clb_tile_10 (tile_route_9,
   clb_tile_14); `make check-equiv-tile` and `make check-loops` pass on it (equiv_tile_10,
-  loop_timing_15).
+  loop_timing_15). Built again by its stages after a Makefile change, it gave the same
+  figures (tile_route_10, clb_tile_15).
 - `make signoff` reruns only the stages that a change reaches: build stages leave the
   sign-off's configurations, the benches and (for the tile) the top's flow files out of their
   keys, and the top's stages follow the tile's views, not its sign-off.
