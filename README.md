@@ -44,8 +44,8 @@ every database was made again from the committed files:
   (top_eco_41). Run 41 has no GDS or sign-off.
 - Run 41 was made by hand from run 40's tree after the hook changed. The top's stages, run
   from synthesis after the Makefile changes that followed, reproduced it through global
-  route with every figure the same (top_route_42), so the stamps now cover the top up to
-  global route.
+  route and detailed route with every figure the same (top_route_42, top_route_42d), so the
+  stamps now cover the top up to detailed routing, and `make signoff` goes on with the ECO.
 - The earlier top databases (top_final_35e after the ECO: 40 routing violations, 22 LVS
   shorts, 177 slew pins with the tile views that limit the tile inputs, clb_fabric_7v) went
   with the build folder; their figures stay in the tables below and in `signoff/pending`.
