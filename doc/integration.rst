@@ -10,14 +10,18 @@ Clocks and resets
 -----------------
 
 ``fab_clk`` runs at up to 850 MHz and ``pclk`` at up to 200 MHz, with no phase relation,
-and both run at 10 ns while the scan chains shift. The APB access bound of 64 ``pclk``
-cycles holds while the ``fab_clk`` period is less than 59/12 (4.92) times the ``pclk``
-period, that is with ``fab_clk`` above 40.7 MHz when ``pclk`` runs at 200 MHz. Both resets
-may be asserted asynchronously and in any order, and each must stay low for at least 64 ns
-(13 ``pclk`` and 55 ``fab_clk`` cycles) with both clocks running. After ``fab_rst_n``
-rises, the fabric side is busy with its clear pass until the edge that the Interface
-chapter gives under Resets. Software polls IRQ_STATUS.READY before its first fabric-side
-access. Until then such accesses end with PSLVERR.
+and both run at 10 ns while the scan chains shift. An APB access whose setup phase is
+sampled after ``presetn`` rises completes within 64 ``pclk`` cycles of its setup phase
+while the ``fab_clk`` period is less than 4 times the ``pclk`` period, that is with
+``fab_clk`` above 50 MHz when ``pclk`` runs at 200 MHz. One whose setup phase begins on or
+after the third edge of both clocks after ``presetn`` rises does so while the ratio is
+less than 59/12 (4.92), with ``fab_clk`` above 40.7 MHz. The Interface chapter gives both
+bounds under APB registers. Both resets may be asserted asynchronously and in any order,
+and each must stay low for at least 64 ns (13 ``pclk`` and 55 ``fab_clk`` cycles) with
+both clocks running. After ``fab_rst_n`` rises, the fabric side is busy with its clear
+pass until the edge that the Interface chapter gives under Resets. Software polls
+IRQ_STATUS.READY before its first fabric-side access. Until then such accesses end with
+PSLVERR.
 
 Ports and timing budgets
 ------------------------

@@ -456,17 +456,34 @@ the map also loads zero into FRAME_DATA and FRAME_CHECK. A FRAME_COMMAND of 0 do
 nothing. A MODE_REQUEST while PENDING is set completes with PSLVERR and changes nothing;
 one for the mode in force changes nothing.
 
-An access to a fabric-side register completes at most 6 ``pclk`` cycles and 12 ``fab_clk``
-cycles after its setup phase begins. The request toggles on the second ``pclk`` edge. Up
-to one ``fab_clk`` cycle later the first synchroniser stage samples it, and the second
-stage, the command register, up to 4 edges to a host slot and 5 edges from a read's launch
-to the acknowledge toggle follow. Up to one ``pclk`` cycle later the first stage of the
-other synchroniser samples the toggle, and the second stage, the PREADY register and the
-edge that samples PREADY follow. Every APB access therefore completes in at most 64
-``pclk`` cycles from its setup phase while the ``fab_clk`` period is less than 59/12
-(4.92) times the ``pclk`` period, that is with ``fab_clk`` above 40.7 MHz when ``pclk``
-runs at 200 MHz. Register updates made by one access are seen by every later access,
-including the IRQ_STATUS copy of an ERR_STATUS write.
+An access to a fabric-side register whose setup phase begins on or after the third
+``pclk`` edge and the third ``fab_clk`` edge after ``presetn`` rises completes at most 6
+``pclk`` cycles and 12 ``fab_clk`` cycles after its setup phase begins. Its request toggles
+on the second ``pclk`` edge. Up to one ``fab_clk`` cycle later the first synchroniser stage
+samples it, and the second stage, the command register, up to 4 edges to a host slot and 5
+edges from a read's launch to the acknowledge toggle follow. Up to one ``pclk`` cycle later
+the first stage of the other synchroniser samples the toggle, and the second stage, the
+PREADY register and the edge that samples PREADY follow.
+
+An access that begins earlier takes longer. Counting for each clock the first edge that
+samples ``presetn`` high as edge 1, the slave leaves reset after ``pclk`` edge 3 and the
+``fab_clk`` half of the crossing after ``fab_clk`` edge 3. An access whose setup phase is
+sampled by ``pclk`` edge 1, 2 or 3 is taken by the port registers on edge 4, in its access
+phase, and its request toggles on edge 5, at most 5 ``pclk`` cycles after its setup phase
+begins. The request synchroniser first samples on ``fab_clk`` edge 4, at most one ``pclk``
+cycle and 4 ``fab_clk`` cycles after the setup phase begins, and the acknowledge toggles at
+most 11 ``fab_clk`` cycles after the synchroniser's first sample. An access whose setup
+phase is sampled by ``pclk`` edge 1 or later therefore completes at most 9 ``pclk`` cycles
+and 12 ``fab_clk`` cycles, or 5 ``pclk`` cycles and 15 ``fab_clk`` cycles, whichever is
+longer, after its setup phase begins.
+
+Every APB access whose setup phase is sampled by ``pclk`` edge 1 or later completes in at
+most 64 ``pclk`` cycles from its setup phase while the ``fab_clk`` period is less than 4
+times the ``pclk`` period, that is with ``fab_clk`` above 50 MHz when ``pclk`` runs at 200
+MHz. An access whose setup phase begins on or after the third edge of both clocks does so
+while the ratio is less than 59/12 (4.92), with ``fab_clk`` above 40.7 MHz. Register
+updates made by one access are seen by every later access, including the IRQ_STATUS copy
+of an ERR_STATUS write.
 
 Scan
 ----

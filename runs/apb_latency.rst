@@ -22,6 +22,10 @@ ends at most 6 + 12r ``pclk`` cycles after edge 0, so on ``pclk`` edge 5 + ceil(
 latest, and no later than edge 64 while r < 59/12 = 4.917. With ``pclk`` at 200 MHz that is
 a ``fab_clk`` period below 24.58 ns, or above 40.7 MHz.
 
+This derivation holds only for an access whose setup phase begins on or after the third
+edge of both clocks after ``presetn`` rises. An earlier access takes longer, as the section
+Accesses just after presetn rises below derives and measures.
+
 Probe
 -----
 
@@ -55,3 +59,68 @@ fabric's port registers took the new PSEL on that same edge, so the request togg
 1 instead of 2 and every access at 1.176 ns read one cycle short (6 to 7). The second
 version drives the APB inputs 0.1 ns after the edge. The fabric bench keeps the first
 style, which is listed among its known weaknesses in the verification chapter.
+
+Accesses just after presetn rises
+---------------------------------
+
+The derivation above starts the request toggle on edge 2 and the request synchroniser on
+the first ``fab_clk`` edge after the toggle. Two reset synchronisers of three stages delay
+both after ``presetn`` rises. Counting for each clock the first edge that samples
+``presetn`` high as edge 1:
+
+- The slave (``u_apb_reset_sync``) leaves reset after ``pclk`` edge 3, so its port registers
+  first take an input on edge 4. An access whose setup phase is sampled by edge s = 1, 2 or
+  3 is taken there in its access phase (``since_reset``), and its request toggles on edge 5,
+  which is 6 - s ``pclk`` cycles after its setup phase begins instead of 2.
+- The ``fab_clk`` half of the crossing (``u_apb_reset_fabric_sync``, through
+  ``crossing_fabric_rst_n``) leaves reset after ``fab_clk`` edge 3, so ``u_request_sync``
+  first samples on ``fab_clk`` edge 4. Edge 4 comes at most 4 ``fab_clk`` cycles after the
+  rise, and the rise less than one ``pclk`` cycle after the setup phase begins when s = 1.
+  The acknowledge toggles at most 11 ``fab_clk`` cycles after the synchroniser's first
+  sample, and 4 ``pclk`` edges follow as above.
+
+With Tp and Tf the two periods, an access whose setup phase is sampled by ``pclk`` edge s
+(s at least 1) therefore ends at most max((6 - s) Tp, 2 Tp) + 4 Tp + 12 Tf or
+(F4 - edge 0) + 11 Tf + 4 Tp after edge 0, whichever is later, where F4 is ``fab_clk`` edge
+4. Both are largest for s = 1: 9 Tp + 12 Tf, and 5 Tp + 15 Tf. In ``pclk`` edges the access
+ends on edge 8 + ceil(12r) or 4 + ceil(15r), whichever is later. That stays within 64
+while r < 4 (``fab_clk`` above 50 MHz at ``pclk`` 200 MHz). An access whose setup phase
+begins on or after ``pclk`` edge 3 and ``fab_clk`` edge 3 keeps the bound of the derivation
+above, 5 + ceil(12r).
+
+A second scratch testbench, not kept in the tree, drove ``clb_fabric`` (RTL at 88735c9) as
+the first, with ``pclk`` at 5 ns. After IRQ_STATUS.READY and a FRAME_ADDRESS write, each of
+4,000 iterations held ``presetn`` low for 14 ``pclk`` cycles or 56 ``fab_clk`` cycles,
+whichever was longer, released it at a random point between two ``pclk`` edges (edge 0 and
+edge 1), and began a FRAME_COMMAND read whose setup phase edge s sampled, s drawn from 1 to
+6 (runs apb_latency_3 and apb_latency_4) or from 1 to 20 (apb_latency_5). The master drove
+PSEL 0.1 ns after edge s - 1, for s = 1 while ``presetn`` was still low. Each access was
+compared with the per-access bound above, with F4 and Tf taken from the simulation.
+
+=========  ======  =====  =====  =====  ======  ======  ======  =======  ======
+fab_clk    r       s = 1  s = 2  s = 3  s = 4   Bound   Within  After    Bound
+(ns)                                    to 6    A       64      edges 3  B
+=========  ======  =====  =====  =====  ======  ======  ======  =======  ======
+1.176      0.235   11     10     9      8       11      yes     8        8
+7.000      1.400   25     24     23     22      25      yes     22       22
+19.990     3.998   64     63     62     61      64      yes     53       53
+20.500     4.100   66     65     64     63      66      no      none     55
+23.313     4.663   74     73     72     71      74      no      none     61
+24.583     4.917   78     77     76     75      78      no      64       64
+=========  ======  =====  =====  =====  ======  ======  ======  =======  ======
+
+Bound A is max(8 + ceil(12r), 4 + ceil(15r)) and bound B is 5 + ceil(12r), both in
+``pclk`` edges from edge 0; "within 64" is whether bound A is at most 64. The columns by s
+give the maximum cycles of apb_latency_4 for s = 1, 2, 3 and the largest for s = 4 to 6;
+apb_latency_3 and apb_latency_5 reached the same maxima for s = 1 to 4. An access with s =
+4 to 6 can still begin before ``fab_clk`` edge 3, and at 19.99 ns and above it then
+exceeds bound B. The column "after edges 3" is the maximum over accesses whose setup phase
+began on or after ``pclk`` edge 3 and ``fab_clk`` edge 3: from apb_latency_4 at 1.176 ns
+(2,041 accesses), from apb_latency_5 at 7, 19.99 and 24.583 ns (3,066, 1,774 and 1,345
+accesses), and none at 20.5 and 23.313 ns, where s reached only 6. Every s = 1 maximum
+equals bound A and every maximum after edges 3 equals bound B. No access exceeded its
+per-access bound in apb_latency_4 and apb_latency_5. The simulator rounds each half period
+to 1 ps, so the 23.313 and 24.583 ns clocks ran at 23.314 and 24.584 ns (r = 4.9168 for
+the latter, just above 59/12). apb_latency_3, with the per-access bound computed from the
+nominal periods, exceeded it by 2 and 9 ps once each at those two periods, by that
+rounding; its maxima for s = 1 to 4 are those of apb_latency_4. The documents now give both bounds.
