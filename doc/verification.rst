@@ -599,7 +599,11 @@ edge, and under Verilator 5.046 the fabric's port registers take them on that sa
 every access starts one ``pclk`` cycle early in the bench (run apb_latency_1). The master
 also counts its 64 cycles from the access phase, not from the setup phase. Its access
 bound is therefore two cycles looser than the Interface chapter's, and no run uses a
-``fab_clk`` period near the condition on that bound.
+``fab_clk`` period near the condition on that bound. The bench checks no access against
+the chapter's bounds in ``pclk`` and ``fab_clk`` cycles, neither the one for an access that
+begins after both clocks' third edge after ``presetn`` rises nor the longer one for an
+access that begins earlier; those were measured only by scratch probes (runs apb_latency_2
+to apb_latency_5).
 
 Running
 -------
