@@ -219,14 +219,14 @@ timer's network kept the removed ports, and the next estimate stopped with ORD-2
 
 Probe ``loopflow_1`` on tile_route_7's tree (placement parasitics, SS, one session):
 
-=====================================================  ==========  ===========
-Figure                                                 Before       After repair
-=====================================================  ==========  ===========
-setup, loops cut by the timer (3,524 cut arcs)         -15.9 ps    +5.7 ps
-setup, loops opened (no cut left)                      -133.0 ps   +5.7 ps
+=====================================================  ============  =======================
+Figure                                                 Before        After repair
+=====================================================  ============  =======================
+setup, loops cut by the timer (3,524 cut arcs)         -15.9 ps      +5.7 ps
+setup, loops opened (no cut left)                      -133.0 ps     +5.7 ps
 worst opened endpoint                                  carry_out[1]
-setup repair with the loops opened                                 118 s, 52 cells resized
-=====================================================  ==========  ===========
+setup repair with the loops opened                                   118 s, 52 cells resized
+=====================================================  ============  =======================
 
 The figures of the rebuilt tile follow in runs/tile_route.rst.
 
@@ -266,14 +266,14 @@ Lines from the stage's report (tile_eco_loops_2, on build/tile):
 The stage counts 70 missing endpoints where the check counts 21, because its stand-ins add a
 clock-to-output and a setup time where the check uses ports at the mean clock arrival.
 
-=========================  ==============================  ==============================
+=========================  ===============================  ================================
 ``make check-loops``       before (final netlist, 7 swaps)  after (loop_timing_14, 34 swaps)
-=========================  ==============================  ==============================
-func, SS, cut arcs          51 misses, worst -41.4 ps       0 misses, worst +5.4 ps
-func, SS, opened tile       setup -41.4, hold +23.9 ps      setup +5.4, hold +23.9 ps
-func, FF, cut arcs          worst +363.2 ps                 worst +366.0 ps
-shift, SS and FF            met                              met
-=========================  ==============================  ==============================
+=========================  ===============================  ================================
+func, SS, cut arcs         51 misses, worst -41.4 ps        0 misses, worst +5.4 ps
+func, SS, opened tile      setup -41.4, hold +23.9 ps       setup +5.4, hold +23.9 ps
+func, FF, cut arcs         worst +363.2 ps                  worst +366.0 ps
+shift, SS and FF           met                              met
+=========================  ===============================  ================================
 
 A trial on a copy (tile_eco_loops_1, loop_timing_13) gave the same 27 swaps and figures. The
 tile's own timing with the timer's cuts is unchanged (setup +7.4 ps at SS, hold +5.9 ps at

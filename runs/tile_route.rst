@@ -165,15 +165,15 @@ On the same occasion, the stage's extraction step was given a guard: before copy
 routed wire aside, it drops any global-router wire still held in that slot. None was found
 on this database ("0 routed nets' global wires dropped").
 
-=========================================  ================  ================
-tile_eco_4 (swaps on tile_route_6)         before            after
-=========================================  ================  ================
-cells swapped, LVT to SLVT                 -                 17
-setup WNS, SS, extracted (flow's estimate)  -33.5 ps         +6.8 ps
-hold WNS (flow's estimate)                 -1.5 ps           -1.5 ps
-slew misses                                25                25 (test_mode)
-nets without a wire                        0                 0
-=========================================  ================  ================
+==========================================  ================  ================
+tile_eco_4 (swaps on tile_route_6)          before            after
+==========================================  ================  ================
+cells swapped, LVT to SLVT                  -                 17
+setup WNS, SS, extracted (flow's estimate)  -33.5 ps          +6.8 ps
+hold WNS (flow's estimate)                  -1.5 ps           -1.5 ps
+slew misses                                 25                25 (test_mode)
+nets without a wire                         0                 0
+==========================================  ================  ================
 
 The 17 cells are the bypass-enable registers, NOR2, NAND2 and OA21 gates of slots 0, 1, 7, 9
 and 10 of cluster 1, and the output buffers of ``rt_e_out[5]`` and ``rt_e_out[36]``. The slew

@@ -20,17 +20,17 @@ Arrivals are rising clock arrivals at SS from placement parasitics, read after t
 with the constraints read twice. Register figures cover all 9,002 clocked cells of the
 top (140 of them on pclk at about 123 ps, which pull down the 5th percentile only).
 
-=================================================  ==================  ================
+=================================================  ===================  =================
 Structure                                          Registers p5 to p95  Tile pins
-=================================================  ==================  ================
-Stock tree, tile pins balanced after it (run 23)   578 to 835 ps       spread 103 ps
-Trunk; tree builder on each region and gated net   484 to 936 ps       331 to 344 ps
-Trunk; own leaves; one gate drives its spread      385 to 871 ps       342 to 360 ps
-Same, gates at x4 and repeaters every 45 um        396 to 810 ps       341 to 352 ps
-Same, a gate copy for each group of gated leaves   410 to 624 ps       317.4 to 319.0 ps
-Same, balanced (top_route_25, setup repair only)   621 to 639 ps       405.5 to 407.2 ps
-Same, balanced with hold repair (top_route_26)     617 to 638 ps       see below
-=================================================  ==================  ================
+=================================================  ===================  =================
+Stock tree, tile pins balanced after it (run 23)   578 to 835 ps        spread 103 ps
+Trunk; tree builder on each region and gated net   484 to 936 ps        331 to 344 ps
+Trunk; own leaves; one gate drives its spread      385 to 871 ps        342 to 360 ps
+Same, gates at x4 and repeaters every 45 um        396 to 810 ps        341 to 352 ps
+Same, a gate copy for each group of gated leaves   410 to 624 ps        317.4 to 319.0 ps
+Same, balanced (top_route_25, setup repair only)   621 to 639 ps        405.5 to 407.2 ps
+Same, balanced with hold repair (top_route_26)     617 to 638 ps        see below
+=================================================  ===================  =================
 
 What each trial showed:
 

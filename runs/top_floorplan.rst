@@ -27,12 +27,12 @@ tiles see the bumps at the same offset. A tie goes to the wider channel.
 
 For the tile of 85.32 um square:
 
-=========  ==========  ===========  ===========================================
-Axis       Pitch (um)  Channel (um) Next candidates
-=========  ==========  ===========  ===========================================
-x          93.312      7.992        92.880 (7.56), 93.744 (8.424)
-y          92.880      7.560        95.040 (9.72); 90.720 is 0.28 um off 90
-=========  ==========  ===========  ===========================================
+=========  ==========  ============  =======================================
+Axis       Pitch (um)  Channel (um)  Next candidates
+=========  ==========  ============  =======================================
+x          93.312      7.992         92.880 (7.56), 93.744 (8.424)
+y          92.880      7.560         95.040 (9.72); 90.720 is 0.28 um off 90
+=========  ==========  ============  =======================================
 
 The die is 201.744 by 386.640 um (78,002 um2). The tiles take 58,236 um2, which leaves
 19,766 um2 of strips and channels for 6,011 um2 of placed top cells (30.4%). The row halo
@@ -67,20 +67,20 @@ logic is left to the placer.
 Grid
 ----
 
-=======  =========================================  ===========================================
-Layer    Straps                                     Connected to
-=======  =========================================  ===========================================
-M1, M2   rails on every row of the top              M5 (stacked vias)
+=======  ==========================================  ===========================================
+Layer    Straps                                      Connected to
+=======  ==========================================  ===========================================
+M1, M2   rails on every row of the top               M5 (stacked vias)
 M5       0.12 um pairs every 2.16 um, off the tiles  M6
-M6       0.288 um pairs every 5.464 um (17 per      M7, cut pitch 0.078 um
+M6       0.288 um pairs every 5.464 um (17 per       M7, cut pitch 0.078 um
          row pitch), centred in every horizontal
          channel, off the tiles
-M7       0.544 um pairs every 10.368 um (9 per      tile M6 pins and top M6 (cut pitch
-         column pitch), centred in every vertical   0.078 um), M8
+M7       0.544 um pairs every 10.368 um (9 per       tile M6 pins and top M6 (cut pitch
+         column pitch), centred in every vertical    0.078 um), M8
          channel and strip, over the tiles too
-M8       bands under the 9 bump rows               M9, cut pitch 0.114 um
-M9       bands under the 5 bump columns            bumps
-=======  =========================================  ===========================================
+M8       bands under the 9 bump rows                 M9, cut pitch 0.114 um
+M9       bands under the 5 bump columns              bumps
+=======  ==========================================  ===========================================
 
 A band is four VDD and VSS pairs of 1.5 um straps every 2.55 um, 19.35 um wide and centred
 under the bump row or column, so each bump has 6 um of its own rail's metal under its
