@@ -188,7 +188,7 @@ check alone then passed 30 of 30 items (run clb_tile_6_slack). Still open: equiv
 row), electrical (the 25 ``test_mode`` pins) and constrained (the timer's loop cuts).
 
 Rebuild with hold cells, buffered test_mode and band guards (tile_route_7)
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 The tile was built again from synthesis with three changes:
 
