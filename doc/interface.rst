@@ -471,8 +471,9 @@ samples ``presetn`` high as edge 1, the slave leaves reset after ``pclk`` edge 3
 sampled by ``pclk`` edge 1, 2 or 3 is taken by the port registers on edge 4, in its access
 phase, and its request toggles on edge 5, at most 5 ``pclk`` cycles after its setup phase
 begins. The request synchroniser first samples on ``fab_clk`` edge 4, at most one ``pclk``
-cycle and 4 ``fab_clk`` cycles after the setup phase begins, and the acknowledge toggles at
-most 11 ``fab_clk`` cycles after the synchroniser's first sample. An access whose setup
+cycle and 4 ``fab_clk`` cycles after the setup phase begins. Its first stage takes the
+toggle on that edge or on the first ``fab_clk`` edge after the toggle, whichever is later,
+and the acknowledge toggles at most 11 ``fab_clk`` cycles after that. An access whose setup
 phase is sampled by ``pclk`` edge 1 or later therefore completes at most 9 ``pclk`` cycles
 and 12 ``fab_clk`` cycles, or 5 ``pclk`` cycles and 15 ``fab_clk`` cycles, whichever is
 longer, after its setup phase begins.

@@ -76,8 +76,9 @@ both after ``presetn`` rises. Counting for each clock the first edge that sample
   ``crossing_fabric_rst_n``) leaves reset after ``fab_clk`` edge 3, so ``u_request_sync``
   first samples on ``fab_clk`` edge 4. Edge 4 comes at most 4 ``fab_clk`` cycles after the
   rise, and the rise less than one ``pclk`` cycle after the setup phase begins when s = 1.
-  The acknowledge toggles at most 11 ``fab_clk`` cycles after the synchroniser's first
-  sample, and 4 ``pclk`` edges follow as above.
+  The first stage takes the toggle on edge 4 or on the first ``fab_clk`` edge after the
+  toggle, whichever is later; the acknowledge toggles at most 11 ``fab_clk`` cycles after
+  that, and 4 ``pclk`` edges follow as above.
 
 With Tp and Tf the two periods, an access whose setup phase is sampled by ``pclk`` edge s
 (s at least 1) therefore ends at most max((6 - s) Tp, 2 Tp) + 4 Tp + 12 Tf or
