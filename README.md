@@ -46,6 +46,10 @@ every database was made again from the committed files:
   from synthesis after the Makefile changes that followed, reproduced it through global
   route and detailed route with every figure the same (top_route_42, top_route_42d), so the
   stamps now cover the top up to detailed routing, and `make signoff` goes on with the ECO.
+  That ECO (top_eco_43) did not converge: its routing had 65 violations after 16 passes
+  and 330 after 20, and its reroute round stopped on a tile pin without an access point
+  (DRT-1231) at 1,739; it was stopped with no database. 18 of the routed top's 41
+  violations lie on the tile edges of that channel (drc_probe_42).
 - The earlier top databases (top_final_35e after the ECO: 40 routing violations, 22 LVS
   shorts, 177 slew pins with the tile views that limit the tile inputs, clb_fabric_7v) went
   with the build folder; their figures stay in the tables below and in `signoff/pending`.
